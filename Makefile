@@ -10,15 +10,19 @@ FLOW_HOME      ?= /opt/orfs/flow
 FLOW_CONFIG    := $(CURDIR)/flow/config.mk
 FLOW_WORK      := $(CURDIR)/build/kmc/flow
 FLOW_CORES     := 8
+# Detailed routing is most of the run and gets more threads. Each count
+# is pinned, since a run repeats exactly only at a fixed count.
+ROUTE_CORES    := 12
 FLOW_VARIANT   ?= base
 FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/kmc/$(FLOW_VARIANT)
 
 # Extra make variables for one run, e.g. FLOW_ARGS='VERILOG_FILES=...'
 FLOW_ARGS ?=
 
-FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
-       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-       NUM_CORES=$(FLOW_CORES) $(FLOW_ARGS)
+FLOW_AT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+          WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+          NUM_CORES=$(1) $(FLOW_ARGS)
+FLOW = $(call FLOW_AT,$(FLOW_CORES))
 
 .PHONY: synth floorplan place cts grt route finish eco flow-clean-floorplan \
         flow-clean-place flow-check flow-check-faults signoff views route-picture
@@ -42,7 +46,7 @@ grt:
 	$(FLOW) do-5_1_grt
 
 route:
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call FLOW_AT,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(FLOW) do-finish do-gds
@@ -91,10 +95,17 @@ $(FLOW_RESULTS)/6_final.gds:
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run, both modes, then the project's own checks
+# The whole sign-off run, both modes, then the project's own checks. Every
+# step runs even after a miss, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: | $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/kmc
-	$(MAKE) scan-sim four-state clock-report
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc || status=1; \
+	for check in scan-sim four-state clock-report pin-check targets; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # Each corner's timing model is written in its own session, so that no
 # view takes another corner's delays.
@@ -120,7 +131,7 @@ route-picture: | $(FLOW_RESULTS)/6_final.gds
 # Verification and design targets beyond sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: four-state scan-sim clock-report targets
+.PHONY: four-state scan-sim clock-report targets pin-table pin-check pin-check-faults
 
 four-state:
 	scripts/four_state.sh
@@ -134,6 +145,24 @@ scan-sim:
 CLOCK_ARGS ?=
 clock-report:
 	FLOW_HOME=$(FLOW_HOME) scripts/clock_report.sh $(CLOCK_ARGS)
+
+# Frozen outline and pin positions: pin-table writes doc/kmc_pins.csv from
+# the final database, pin-check fails if the database differs from it.
+PIN_TABLE = openroad -exit -no_splash -no_init -python scripts/pin_table.py -- \
+            $(FLOW_RESULTS)/6_final.odb
+pin-table:
+	$(PIN_TABLE) doc/kmc_pins.csv
+
+pin-check:
+	$(PIN_TABLE) doc/kmc_pins.csv --check
+
+# A moved pin must make the check fail
+pin-check-faults:
+	mkdir -p build/kmc/checks
+	sed 's/^rst,M5,[0-9.]*/rst,M5,1.000/' doc/kmc_pins.csv > build/kmc/checks/moved_pin.csv
+	@if $(PIN_TABLE) build/kmc/checks/moved_pin.csv --check > /dev/null 2>&1; then \
+	  echo "pin check passed with a moved pin"; exit 1; \
+	fi; echo "pin check failed as expected with a moved pin"
 
 # Reads the clock report and the bench log of a sign-off run
 TARGETS_ARGS ?=

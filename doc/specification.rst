@@ -584,6 +584,37 @@ and an M8/M9 mesh of 1.6 um straps at 21.6 um, whose M9 straps are the
 block's supply pins. The notch carries no grid. Signals route on M2 to
 M7.
 
+9.5 Freeze
+----------
+
+The RTL is frozen together with the outline and the pins, so that the
+outline can join the block's limits and the stream core can place the
+block. The frozen outline is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 349.056 x 199.800 um, origin at the bottom-left corner
+   * - Notch
+     - Top-right quadrant, x from 174.528 to 349.056 um and y from
+       99.900 to 199.800 um (174.528 x 99.900 um)
+   * - L area
+     - 52,306 um2
+   * - Core
+     - Inset 0.54 um from the die edge on every side
+   * - Supply pins
+     - VDD and VSS on the M9 straps, 1.6 um wide at a 21.6 um pitch
+
+Every signal pin's layer and centre are listed in the pin table
+(``doc/kmc_pins.csv``), which ``scripts/pin_table.py`` writes from the
+final database; ``make pin-check`` fails when a database differs from it
+in any pin or in the outline, and runs in ``make signoff``. A later RTL
+change needs a reason from a report, a review or a failing test, and may
+not move the outline or a pin.
+
 10. Budgets
 ===========
 

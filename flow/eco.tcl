@@ -28,11 +28,19 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 set ::clock_tree_built 1
 source $::env(KMC_SDC_FILE)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/6_eco_in.spef
-read_spef -corner slow $out/6_eco_in.spef
-read_spef -corner fast $out/6_eco_in.spef
+# Parasitics: the sign-off run's own extraction, one file for each corner,
+# where ECO_SPEF_SLOW and ECO_SPEF_FAST name them; otherwise the platform's
+# rules, the same for both corners.
+if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $out/6_eco_in.spef
+  read_spef -corner slow $out/6_eco_in.spef
+  read_spef -corner fast $out/6_eco_in.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -52,6 +60,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each instance's master before the repair, to find what it added or resized
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
@@ -60,6 +74,31 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Wires of every net on an added or resized instance are destroyed, so that
+# the router takes them again from their new pins.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $touched] nets on added or resized instances, $destroyed wires destroyed"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,17 @@
 include = "signoff/kmc.limits.toml"
 design = "design.json"
 
+# The routed database is the final one; -D final=5_1_grt judges the logic
+# of an earlier stage while routing runs, and -D variant=eco the database
+# of a timing repair round on the routed one (make eco).
+[vars]
+final = "6_final"
+variant = "base"
+
 [files]
 synth = "build/kmc/flow/results/asap7/kmc/base/1_2_yosys.v"
-odb   = "build/kmc/flow/results/asap7/kmc/base/6_final.odb"
-gds   = "build/kmc/flow/results/asap7/kmc/base/6_final.gds"
+odb   = "build/kmc/flow/results/asap7/kmc/$variant/$final.odb"
+gds   = "build/kmc/flow/results/asap7/kmc/$variant/$final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -246,6 +253,20 @@ name       = ["scan_in*", "scan_out*"]
 modes      = ["func", "shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_in_data[39]", "cmd_in_data[40]", "cmd_in_data[41]", "cmd_in_data[42]",
+          "cmd_in_data[43]", "cmd_in_data[44]", "cmd_in_data[45]", "cmd_in_data[46]",
+          "cmd_in_data[47]", "cmd_in_data[48]", "cmd_in_data[49]", "cmd_in_data[50]",
+          "cmd_in_data[51]", "cmd_in_data[52]", "cmd_in_data[53]", "cmd_in_data[54]",
+          "cmd_in_data[55]", "cmd_in_data[56]", "cmd_in_data[57]", "cmd_in_data[58]",
+          "cmd_in_data[59]"]
+reason = "bits 59:39 of a command belong to no command's fields and are ignored (KMC Interface, section 3.2)"
 
 # ============================================================================
 # Scan
