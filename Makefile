@@ -6,6 +6,10 @@
 # Physical design (ORFS)
 # ----------------------------------------------------------------------------
 
+# Recipes that pipe into tee fail with the command before the pipe.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_CONFIG    := $(CURDIR)/flow/config.mk
 FLOW_WORK      := $(CURDIR)/build/kmc/flow
@@ -51,12 +55,20 @@ route:
 finish:
 	$(FLOW) do-finish do-gds
 
-# Timing repair on the routed database, written as a new variant
-ECO_VARIANT ?= eco
+# Timing repair on the routed database, written as a new variant. The
+# repair reads the parasitics of the sign-off run named by ECO_SIGNOFF.
+ECO_VARIANT  ?= eco
+ECO_DB       ?= 6_final.odb
+ECO_SIGNOFF  ?= $(SIGNOFF_OUT)/kmc
+ECO_PORT_BUFFERS ?= scan_in[6] scan_in[7]
+ECO_MODE     ?= func
 eco:
 	mkdir -p $(FLOW_WORK)/results/asap7/kmc/$(ECO_VARIANT) $(FLOW_WORK)/logs/asap7/kmc/$(ECO_VARIANT)
-	ECO_IN=$(FLOW_RESULTS) ECO_OUT=$(FLOW_WORK)/results/asap7/kmc/$(ECO_VARIANT) \
-	  KMC_SDC_FILE=$(CURDIR)/constraints/kmc_flow.sdc FLOW_HOME=$(FLOW_HOME) \
+	ECO_IN=$(FLOW_RESULTS) ECO_DB=$(ECO_DB) ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
+	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
+	  ECO_OUT=$(FLOW_WORK)/results/asap7/kmc/$(ECO_VARIANT) \
+	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_$(ECO_MODE).sdc $(CURDIR)/constraints/kmc_flow.sdc" \
+	  SIGNOFF_MODE=$(ECO_MODE) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CURDIR)/flow/eco.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/kmc/$(ECO_VARIANT)/6_eco.log
 	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) flow-do-6_report flow-do-gds
@@ -88,8 +100,17 @@ flow-check-faults:
 flow-%:
 	$(FLOW) $*
 
-$(FLOW_RESULTS)/6_final.gds:
-	$(MAKE) place cts grt route finish
+# The final database is the timing repair round on the routed one (variant
+# eco): the routed database is timed by sign-off first, and the repair
+# reads those parasitics.
+FINAL_VARIANT  := eco
+FINAL_RESULTS   = $(FLOW_WORK)/results/asap7/kmc/$(FINAL_VARIANT)
+PRE_ECO_OUT     = $(SIGNOFF_OUT)/pre_eco
+$(FINAL_RESULTS)/6_final.gds:
+	$(MAKE) place cts grt route
+	-signoff run $(SIGNOFF_CONFIG) -D final=5_route --only timing --out $(PRE_ECO_OUT)
+	test -f $(PRE_ECO_OUT)/parasitics/SS.spef -a -f $(PRE_ECO_OUT)/parasitics/FF.spef
+	$(MAKE) eco ECO_DB=5_route.odb ECO_SIGNOFF=$(PRE_ECO_OUT)
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off views
@@ -99,33 +120,33 @@ $(FLOW_RESULTS)/6_final.gds:
 # step runs even after a miss, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: | $(FLOW_RESULTS)/6_final.gds
+signoff: | $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc || status=1; \
 	for check in scan-sim four-state clock-report pin-check targets; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	  KMC_VARIANT=$(FINAL_VARIANT) $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
 # Each corner's timing model is written in its own session, so that no
 # view takes another corner's delays.
 VIEWS_DIR := $(CURDIR)/build/kmc/views
-views: | $(FLOW_RESULTS)/6_final.gds
+views: | $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/kmc.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/kmc.gds
 	for view in func:SS func:TT func:FF shift:TT; do \
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) \
-	    VIEW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	    VIEW_ODB=$(FINAL_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
 	    VIEW_SDC="$(CURDIR)/constraints/kmc_$$mode.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
 	    openroad -exit -no_splash -no_init $(CURDIR)/flow/views.tcl \
 	    > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done
 
 # Signal layers of the routed GDS
-ROUTE_PNG ?= runs/route_1.png
-route-picture: | $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON_EXE) flow/route_picture.py $(FLOW_RESULTS)/6_final.gds $(ROUTE_PNG)
+ROUTE_PNG ?= runs/eco_1.png
+route-picture: | $(FINAL_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/route_picture.py $(FINAL_RESULTS)/6_final.gds $(ROUTE_PNG)
 
 # ----------------------------------------------------------------------------
 # Verification and design targets beyond sign-off
@@ -149,7 +170,7 @@ clock-report:
 # Frozen outline and pin positions: pin-table writes doc/kmc_pins.csv from
 # the final database, pin-check fails if the database differs from it.
 PIN_TABLE = openroad -exit -no_splash -no_init -python scripts/pin_table.py -- \
-            $(FLOW_RESULTS)/6_final.odb
+            $(FINAL_RESULTS)/6_final.odb
 pin-table:
 	$(PIN_TABLE) doc/kmc_pins.csv
 

@@ -21,12 +21,21 @@ foreach {corner tag} {slow SS fast FF} {
   }
   read_liberty -corner $corner $lib/fakeram_256x128.lib
 }
-read_db $in/6_final.odb
+# ECO_DB names the routed database within ECO_IN (default 6_final.odb)
+if { [info exists ::env(ECO_DB)] } {
+  read_db $in/$::env(ECO_DB)
+} else {
+  read_db $in/6_final.odb
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 
+# KMC_SDC_FILE may list the mode's SDC ahead of the flow SDC, as sign-off
+# reads them, so that the repair sees the mode that missed.
 set ::clock_tree_built 1
-source $::env(KMC_SDC_FILE)
+foreach file $::env(KMC_SDC_FILE) {
+  source $file
+}
 
 # Parasitics: the sign-off run's own extraction, one file for each corner,
 # where ECO_SPEF_SLOW and ECO_SPEF_FAST name them; otherwise the platform's
@@ -68,7 +77,23 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+
+# Inputs that meet logic with no buffer (ECO_PORT_BUFFERS, port names) get
+# one, as every other port has.
+if { [info exists ::env(ECO_PORT_BUFFERS)] } {
+  foreach port $::env(ECO_PORT_BUFFERS) {
+    # Without explicit names insert_buffer crashes in the name maker here.
+    set net  [[$block findBTerm $port] getNet]
+    set base eco_[string trim [regsub -all {[][]} $port _] _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -buffer_name ${base}_buffer -net_name $base
+    puts "ECO: buffer on port $port"
+  }
+}
+
+# Slew first, since long slews also cost setup, then setup and hold.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 foreach inst $locked {
@@ -99,17 +124,19 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets on added or resized instances, $destroyed wires destroyed"
+report_worst_slack -max
+report_worst_slack -min
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $out/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/6_eco_drc.rpt -verbose 1
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 global_connect
+source [file join [file dirname [info script]] rail_fix.tcl]
 
 write_db $out/6_1_fill.odb
 write_sdc -no_timestamp $out/6_1_fill.sdc

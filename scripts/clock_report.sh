@@ -6,7 +6,8 @@ set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-RESULTS=$ROOT/build/kmc/flow/results/asap7/kmc/base
+# The final database may be a variant of its own (KMC_VARIANT, e.g. eco).
+RESULTS=$ROOT/build/kmc/flow/results/asap7/kmc/${KMC_VARIANT:-base}
 WORK=$ROOT/build/kmc/checks/clock
 REPORT=$WORK/clock_report.txt
 ODB=""

@@ -13,7 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-RESULTS = ROOT / "build/kmc/flow/results/asap7/kmc/base"
+# The final database may be a variant of its own (KMC_VARIANT, e.g. eco).
+RESULTS = ROOT / "build/kmc/flow/results/asap7/kmc" / os.environ.get("KMC_VARIANT", "base")
 REPORTS = ROOT / "build/kmc/flow/reports/asap7/kmc/base"
 STAGES = ("3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb")
 CHAINS = 9
