@@ -100,17 +100,23 @@ flow-check-faults:
 flow-%:
 	$(FLOW) $*
 
-# The final database is the timing repair round on the routed one (variant
-# eco): the routed database is timed by sign-off first, and the repair
-# reads those parasitics.
-FINAL_VARIANT  := eco
+# The final database is the routed one (variant base). With
+# FINAL_VARIANT=eco it is the timing repair round on it instead: the routed
+# database is timed by sign-off first, and the repair reads those
+# parasitics.
+FINAL_VARIANT  ?= base
 FINAL_RESULTS   = $(FLOW_WORK)/results/asap7/kmc/$(FINAL_VARIANT)
 PRE_ECO_OUT     = $(SIGNOFF_OUT)/pre_eco
+ifeq ($(FINAL_VARIANT),eco)
 $(FINAL_RESULTS)/6_final.gds:
 	$(MAKE) place cts grt route
 	-signoff run $(SIGNOFF_CONFIG) -D final=5_route --only timing --out $(PRE_ECO_OUT)
 	test -f $(PRE_ECO_OUT)/parasitics/SS.spef -a -f $(PRE_ECO_OUT)/parasitics/FF.spef
 	$(MAKE) eco ECO_DB=5_route.odb ECO_SIGNOFF=$(PRE_ECO_OUT)
+else
+$(FINAL_RESULTS)/6_final.gds:
+	$(MAKE) place cts grt route finish
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off views
@@ -144,7 +150,7 @@ views: | $(FINAL_RESULTS)/6_final.gds
 	done
 
 # Signal layers of the routed GDS
-ROUTE_PNG ?= runs/eco_1.png
+ROUTE_PNG ?= runs/route_2.png
 route-picture: | $(FINAL_RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/route_picture.py $(FINAL_RESULTS)/6_final.gds $(ROUTE_PNG)
 

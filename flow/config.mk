@@ -111,4 +111,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Reports
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(KMC_FLOW)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(KMC_FLOW)/final_pre.tcl
