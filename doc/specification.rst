@@ -581,7 +581,11 @@ valid), which is the cluster array's pin order.
 The grid has M1 and M2 rails, M5 and M6 straps over logic and macros (M5
 lands on the macros' M4 rails), M7 straps of 0.544 um at a 21.6 um pitch,
 and an M8/M9 mesh of 1.6 um straps at 21.6 um, whose M9 straps are the
-block's supply pins. The notch carries no grid. Signals route on M2 to
+block's supply pins. The notch carries no grid. The three row segments
+between the right-arm banks whose top edge is the notch's bottom edge
+would have their VSS rail on that edge, where the grid has none, so the
+flow removes them with their fill and end cells before the final
+database is written (``flow/rail_fix.tcl``). Signals route on M2 to
 M7.
 
 9.5 Freeze

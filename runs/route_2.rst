@@ -72,8 +72,26 @@ bottom edge (y = 99.9 um) have their VSS rail on that edge, where the grid
 has no M2 rail and no via, since the notch blockage cuts it. Only fill
 and end cells (30 in all) stand in them; no logic cell is cut off. The
 GDS was written from the final database (``make flow-do-gds``), and the
-sign-off run's ``grid`` check failed on the same 33 pins and shapes.
-``flow/rail_fix.tcl`` removes those rows with their cells, and runs at
-the end of the timing repair round (run eco_1). The floorplan fix, for
-the next full run, is to end the right arm's rows one rail below the
-notch edge, or to stop the notch blockage short of the rail.
+sign-off run on it (run signoff_1) failed ``grid``, ``ir`` and ``lvs`` on
+the same 33 pins and shapes. ``flow/rail_fix.tcl``, sourced by
+``flow/final_pre.tcl`` before the flow writes the final database, removes
+those three rows with their 30 cells and fails if a logic cell stands in
+one. With it the flow's supply check reads both nets connected, at 1.18%
+(VDD) and 1.21% (VSS) of drop in the flow's own analysis, and the GDS was
+written again:
+
+::
+
+  rail_fix: 3 rows, 30 fill and end cells, 0 rail pieces removed
+  [INFO PSM-0040] All shapes on net VDD are connected.
+  [INFO PSM-0040] All shapes on net VSS are connected.
+
+The cleaner fix, for the next full run, is in the floorplan: end the
+right arm's rows one rail below the notch edge, or stop the notch
+blockage short of the rail, so that no row needs removing.
+
+4. Picture
+==========
+
+``runs/route_2.png`` (``make route-picture``) shows the signal layers M2
+to M7 of the final GDS. The notch is empty.

@@ -9,8 +9,9 @@ The KMC is laid out flat with OpenROAD-flow-scripts on ASAP7, at 850 MHz
 (1.176 ns) in an L outline with sixteen ``fakeram_256x128`` macros. A run
 restarts from the saved database of the stage before the one it changed.
 Slack is the flow's own at the slow corner, from the placement estimate
-up to the tree, from global-route parasitics at global route and from the
-extracted layout after detailed routing. It is timed with the flow SDC,
+up to the tree and from global-route parasitics at global route; after
+detailed routing it is the sign-off run's, in mode ``func``, from its own
+extraction. It is timed with the flow SDC,
 which leaves ``scan_en`` free, and from the tree on the paths from
 ``scan_en`` into the ``ring_clk`` flops set the worst figure. The records
 of runs cts_1 and route_1 give the functional figures. The SRAM macros
@@ -84,6 +85,42 @@ cells. The runs are listed below.
      - 17,339 router markers after the first iteration
      - 6,548
      - 2026-12-20, 268a24b and the tree hooks
+   * - route_2
+     - detailed route, fill, GDS
+     - -30.4 (sign-off, func, SS)
+     - -1,982 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna
+     - 6,548
+     - 2026-12-20, ebfbe14
+   * - signoff_1
+     - full sign-off of route_2
+     - -30.4
+     - -1,982
+     - +2.2
+     - 0
+     - deck passed on its windows; grid, ir and lvs failed on the notch-edge rows
+     - 6,548
+     - 2026-12-21, a83b95d
+   * - eco_1
+     - repair round on route_2, detailed route stopped
+     - +6.2 (own estimate, unrouted)
+     - not timed
+     - +5.1 (own estimate)
+     - not run
+     - not routed
+     - not measured
+     - 2026-12-21, ba773da
+   * - signoff_2
+     - full sign-off of route_2 with the rail fix
+     - -30.4
+     - -1,982
+     - +2.2
+     - 0
+     - deck passed on its windows; LVS, grid and drop (1.57%) passed
+     - 6,548
+     - 2026-12-21, 89f77e8
 
 2. Records
 ==========
@@ -108,3 +145,11 @@ Each run that decided something has a record of its own, listed below.
    * - ``route_1.rst``
      - Clock nets on M5 to M7, detailed routing started at a functional
        WNS of -5.7 ps
+   * - ``route_2.rst``
+     - Detailed routing converged; the rows on the notch edge are removed
+       before the final database is written
+   * - ``eco_1.rst``
+     - The repair round meets timing in its own estimate, but its router
+       pass runs at full-route pace and was stopped
+   * - ``signoff_2.rst``
+     - The sign-off verdict of the first full pass and its open items

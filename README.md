@@ -8,55 +8,82 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 at 850 MHz with an L-shaped outline, instanced eight
 times on the die.
 
-![Placed layout](runs/place_pass3.png)
+![Routed layout](runs/route_2.png)
 
-The placed layout of run `place-pass3` is shown above: SRAM banks in blue,
-the scalar register file in red, issue in orange, fetch in olive, command
-in green, ring in cyan, broadcast copies along the bottom edge. The notch
-(top right) holds the stream buffer block.
+The routed layout of run `route_2` is shown above (signal layers M2 to M7
+of the final GDS, `make route-picture`): the SRAM banks stand in the two
+arms and the corner square, and the notch (top right), which holds the
+stream buffer block, is empty. `runs/place_pass3.png` shows the units'
+placement.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints, floorplan,
-placement, clock tree and global routing are done at full size. Detailed
-routing was stopped in its second iteration when the session ended, so
-there is no routed database, GDS or full sign-off run yet. The figures
-below come from commit `268a24b` (placement) and commit `e3b4354` (clock
-tree and global route); each names its run, recorded in `runs/`.
-
-The targets are listed against the measured results.
+The design is **not signed off**. The first full pass has run to its
+verdict: `make signoff` on the routed database gave **SIGNOFF OPEN**
+(run `signoff_2`, commit `89f77e8`), with every miss listed in
+`signoff/pending`. The project's own checks ran after it on the same
+database; `make signoff` exits with status 1 while the clock report and
+target table miss, and those misses stand in `signoff/pending` as the
+project's own rows. The stage databases up to detailed routing were
+reused from the build folder (built from the same flow files); a rebuild
+from an empty build folder was not run, and detailed routing alone takes
+3 h 41 min on 12 threads. The figures below come from that run unless
+the Run column names another; `runs/` holds the records, report excerpts and
+pictures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s | bench `workload` |
-| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | bench `branches` |
-| Placed standard cells | about 47,000 | 44,834 placed, 51,404 after the tree and hold repair (taps besides) | `place_pass3`, `cts_1` |
-| Utilization over the L | 54% at first placement | 53.96% at floorplan, 54.2% placed | `place_pass3` |
-| Setup at SS, 0.63 V, 100 C, mode `func` | slack >= 0 | -5.7 ps, 5 endpoints (placement estimate) | `route_1` global route |
-| Hold, flow view | slack >= 0 | +10.0 ps | `route_1` global route |
-| Global-route overflow | 0 | 0 | `route_1` global route |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 60.3 ps SS, 34.3 ps FF (estimate) | `cts_1` |
-| Core clock insertion delay | at most 350 ps | **363.6 ps SS**, 216.4 ps FF (estimate) | `cts_1` |
-| SRAM clock lead over the flops' mean | 20 to 40 ps | **30.6 to 46.4 ps SS, 13.2 to 20.3 ps FF** | `cts_1` |
-| Hold buffers | under 10% of cell area | 5.28% | `route_1` global route |
-| SLVT share | at most 32% of cells | 16.6% | `cts_1` |
-| Static IR drop | at most 3% per rail | not run | open |
-| Routed setup and hold, DRC, LVS, IR | sign-off | not run | open |
-| Bench coverage | 90% of lines and branches | 100%, 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
+| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s | `signoff_2` bench |
+| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | `signoff_2` bench `branches` |
+| Setup, all modes and corners | slack >= 0 | **-30.4 ps at SS in mode `func`** (307 of 15,095 endpoints, TNS -1.98 ns); met at TT, FF and in `shift` | `signoff_2` |
+| Hold, all modes and corners | slack >= 0 | +2.2 ps | `signoff_2` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | **36 pins over 320 ps at SS; scan_in[6] and [7] unbuffered** | `signoff_2` |
+| DRC, LVS, routing, antenna | clean | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | `signoff_2` |
+| Static IR drop | at most 3% per rail | 1.55% VDD, 1.57% VSS, 90 feed points a rail on M9 | `signoff_2` |
+| Power at 850 MHz, workload | figure only | 61.0 mW (estimate: SRAM power is the 3 mW a macro stated) | `signoff_2` |
+| Placed standard cells | about 47,000 (own band +/- 10%) | **51,737** after the tree and repairs (taps and fill aside) | `signoff_2` clock report |
+| Utilization over the L | at most 70% placed | 55.5% | `signoff_2` clock report |
+| Core clock insertion delay | at most 350 ps | 347.5 ps SS, 261.2 TT, 213.6 FF | `signoff_2` clock report |
+| Core skew, flops and SRAM clock pins | at most 80 ps | **82.7 ps SS**, 62.1 TT, 52.4 FF | `signoff_2` clock report |
+| Flops within 15 ps of their mean | at most 15 ps | **17.9 SS, 18.9 TT, 21.2 FF** | `signoff_2` clock report |
+| SRAM clock lead over the flops' mean | 20 to 40 ps | **51.4 ps SS**, 33.9 TT, 24.2 FF | `signoff_2` clock report |
+| Hold buffers | under 10% of cell area | 5.28% | `signoff_2` clock report |
+| SLVT share | at most 32% of cells | 16.6% | `signoff_2` clock report |
+| Scan shift through all nine chains | every chain intact | 9 chains, 862 shift cycles, pass | `signoff_2` scan-sim |
+| Four-state run, control outputs after reset | none unknown | pass | `signoff_2` four-state |
+| Bench coverage | 90% of lines and branches | 100%, 100% | `signoff_2` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff_2` |
 
-Clock figures use wires estimated on M5, and every figure on a path through
-an SRAM rests on its typical-only view, so both are estimates. The two
-clock misses stand in `signoff/pending`. The project's own clock report
-(`make clock-report`), which estimates clock wires at the platform's
-51 ohm/um, reads 385 ps of insertion at SS on the same tree.
+Misses are in bold. Every figure on a path through an SRAM rests on its
+typical-only view, so timing and power there are estimates. The clock
+report reads the flow's extracted SPEF of the final database.
 
 Closed: specification, interface and review table; RTL at full size with
-`SCALAR_REGS` = 96; the testbench's seven runs, coverage and mutants;
-constraints by mode with `signoff --early` passing on the placed
-database; the L floorplan, placement and scan chains; the project's scan,
-four-state and clock scripts. Open: clock insertion and SRAM lead,
-detailed routing, GDS, hand-off views and the full sign-off run.
+`SCALAR_REGS` = 96, now frozen (below); the testbench's seven runs,
+coverage (in CI) and mutants; constraints by mode; the L floorplan,
+placement, scan chains, clock tree, global and detailed routing (zero
+violations), fill and GDS; a full sign-off run in both modes with the
+scan, four-state, clock, pin and target scripts.
+
+Open: the setup miss at SS, the slews and the two unbuffered scan inputs
+(a repair round, `make eco`, met them in its own estimate, but its
+detailed route ran at full-route pace and was stopped, run `eco_1`); core
+skew and SRAM lead at SS, flop spread at every corner; the placed-cell
+count; hand-off
+views (`make views`) not yet written from the final database. The rows
+on the notch edge are removed by a flow hook (`flow/rail_fix.tcl`); the
+floorplan should stop them one rail short in the next full run.
+
+### RTL freeze
+
+The RTL is frozen with the outline and the pins. The outline: bounding
+box 349.056 x 199.800 um, notch = the top-right quadrant, 174.528 x
+99.900 um (x from 174.528, y from 99.900), L area 52,306 um2, core inset
+0.54 um. Every signal pin's layer and position is in `doc/kmc_pins.csv`
+(written by `scripts/pin_table.py`, checked by `make pin-check` in
+`make signoff`), and the KMC Specification, section 9.5, states the
+freeze. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Use
 
@@ -76,9 +103,12 @@ targets:
 | `make flow-check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make cts grt route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | The whole sign-off run, then the project's own checks |
+| `make signoff` | Builds what is missing, runs `signoff run signoff/kmc.toml` (both modes, every group), then `scan-sim`, `four-state`, `clock-report`, `pin-check` and `targets`; fails if any of them failed |
+| `make eco` | Timing repair round on the routed database, as variant `eco` |
+| `make pin-table pin-check pin-check-faults` | Frozen pin table: write, compare, and fail on a moved pin |
 | `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make scan-sim four-state clock-report targets` | The project's own checks |
+| `make route-picture` | Picture of the routed GDS |
 
 ## Repository
 
