@@ -157,4 +157,6 @@ Static drop, from sign-off: 1.55% on VDD and 1.57% on VSS.
   metal and vias to the cells' pins and extracted no device.
 - The SRAMs are black boxes with their typical-only view, so timing,
   power and drop through them are estimates.
-- Hand-off views (``make views``) were not written.
+- Hand-off views (``make views``) were written after the run from the
+  same database; only the LEF size and the per-corner clock-to-output of
+  ``bcast0_valid`` (442, 321 and 250 ps at SS, TT and FF) were looked at.

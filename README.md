@@ -69,8 +69,12 @@ Open: the setup miss at SS, the slews and the two unbuffered scan inputs
 (a repair round, `make eco`, met them in its own estimate, but its
 detailed route ran at full-route pace and was stopped, run `eco_1`); core
 skew and SRAM lead at SS, flop spread at every corner; the placed-cell
-count; hand-off
-views (`make views`) not yet written from the final database. The rows
+count. Hand-off views (`make views`: GDS, abstract LEF, Liberty at SS, TT
+and FF each from a session of its own, netlist, SPEF, SDC by mode) were
+written from the final database into `build/kmc/views` and are not
+committed; they were checked only for the LEF size (349.056 by 199.8) and
+for a clock-to-output that differs by corner (`bcast0_valid`: 442, 321
+and 250 ps at SS, TT and FF at 1.44 fF). The rows
 on the notch edge are removed by a flow hook (`flow/rail_fix.tcl`); the
 floorplan should stop them one rail short in the next full run.
 
