@@ -371,7 +371,9 @@ apart are never refused.
 
 Ring reads never wait on the core. The core copies the status word and the
 four counters in turn into shadow registers on the ring side, and a read
-returns the shadow. A shadow is refreshed at least once every 1.5 us.
+returns the shadow as it stands in the ring cycle in which the read's
+address byte (byte 1) arrives. A shadow is refreshed at least once every
+1.5 us.
 
 8. Conflicts
 ============

@@ -150,6 +150,16 @@ cells. The runs are listed below.
      - 0 router markers; 104 spacing markers in the sign-off routing check
      - not measured
      - 2026-12-21, 68fee41
+   * - clean_2
+     - full ``make signoff`` rebuilt from an empty build folder (global
+       route of clean_1, every stage database equal to a fresh clone's)
+     - -13.5 (8 endpoints)
+     - -47.3
+     - -3.2 at FF (one input)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 6,708
+     - 2026-12-21, 24ca8df
 
 2. Records
 ==========
@@ -189,3 +199,7 @@ Each run that decided something has a record of its own, listed below.
      - Setup closed by a threshold-voltage swap without new wires; the
        slews and port buffers by a repair round routed with every other
        wire held
+   * - ``clean_2.rst``
+     - The committed flow rebuilds the same stage databases from an empty
+       folder; the rebuilt tree misses its balance after routing, and its
+       sign-off misses are listed with their figures

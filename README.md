@@ -8,9 +8,9 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 at 850 MHz with an L-shaped outline, instanced eight
 times on the die.
 
-![Routed layout](runs/route_2.png)
+![Routed layout](runs/clean_2.png)
 
-The routed layout of run `route_2` is shown above (signal layers M2 to M7
+The routed layout of run `clean_2` is shown above (signal layers M2 to M7
 of the final GDS, `make route-picture`): the SRAM banks stand in the two
 arms and the corner square, and the notch (top right), which holds the
 stream buffer block, is empty. `runs/place_pass3.png` shows the units'
@@ -18,88 +18,89 @@ placement.
 
 ## Status
 
-The design is **not signed off**. The final database is still the routed
-one of run `route_2`, whose full sign-off run `signoff_2` (commit
-`89f77e8`) gave **SIGNOFF OPEN** with every miss listed in
-`signoff/pending`. The figures below come from that run unless the Run
-column names another; `runs/` holds the records, report excerpts and
-pictures.
+The design is **not signed off**. The final database is the one that
+`make signoff` rebuilt from an empty build folder in run `clean_2`
+(commit `24ca8df`), whose sign-off gave **SIGNOFF FAIL**: a hold miss and
+two clock items had no row in `signoff/pending` when it started, since
+they did not occur on the earlier layout. Every miss of that run now
+stands in `signoff/pending` with its figure. The figures below come from
+run `clean_2` unless the Run column names another; `runs/` holds the
+records, report excerpts and pictures (`runs/clean_2.rst` for this run).
 
-That database is not what the committed flow rebuilds. Run `clean_1` ran
-`make signoff` from an empty build folder on commit `965e8da` and
-stopped at global routing with 76 overflows, because the stage databases
-behind `route_2` had been placed before a later change to the flow SDC.
-Global routing now keeps more of M6 (`flow/grt_pre.tcl`) and completes
-with no overflow on that run's clock-tree database. Detailed routing and
-sign-off of the rebuilt layout have not been run: detailed routing alone
-took 3 h 41 min on 12 threads in `route_2`, so a rebuild from an empty
-folder takes most of a working session.
+The rebuild is the committed flow's: a fresh clone of `24ca8df` ran
+synthesis to global routing into an empty folder and every stage
+database came out equal to clean_2's (the flow's checksums, listed in
+`runs/clean_2.rst`). Detailed routing took 3 h 0 min on 12 threads with
+no violation left. The earlier final database (run `route_2`, sign-off
+`signoff_2`) had been placed before a change to the flow SDC and was not
+what the flow rebuilds.
 
-A repair chain on the `route_2` database was tried in run `eco_2`. A
-threshold-voltage swap (`make vt-swap`, 1,598 cells to SLVT, no wire
-changed) and a repair round routed with every other wire held (`make
-eco`) removed the setup miss (+4.8 ps at SS) and the unbuffered scan
-inputs in sign-off run `signoff_4` (the flow files of commit `68fee41`),
-which was stopped in its DRC deck and has no verdict. The held route does not keep its new
-wires to the corner-spacing and end-of-line rules against the held ones:
-the routing check found 104 markers, each between a rerouted net and a
-held one. The database is also read back from DEF, which drops the module
-hierarchy. It is therefore not the final one. Its slews are down to 1 pin
-at SS and TT and 17 at FF. The DRC deck and the project's own checks were
-not run on it.
+What the rebuild shows: its clock tree is much less even after routing
+than route_2's. Flops spread 70.4 ps from their mean at SS (17.9 on
+route_2); whole scalar registers (11 and 14) come 65 to 70 ps late behind
+their clock gates, which also sets the insertion delay (390.2 ps at SS),
+the core skew and the port-register skew that sign-off reports. One flop
+hangs directly on a trunk net about 100 um from its driver (clock-pin
+slew 125 ps at TT). The tree step's own balance had nothing left to move
+in its placement estimate, so the drift comes in with the routed wires.
+
+A repair chain was tried on the `route_2` database in run `eco_2`: a
+threshold-voltage swap (`make vt-swap`, no wire changed) cleared setup
+there (+4.8 ps at SS, sign-off run `signoff_4`), and a repair round routed
+with every other wire held (`make eco`) buffered the two scan inputs but
+left 104 spacing markers against the held wires. Neither has been run on
+the clean_2 database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s | `signoff_2` bench |
-| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | `signoff_2` bench `branches` |
-| Setup, all modes and corners | slack >= 0 | **-30.4 ps at SS in mode `func`** (307 of 15,095 endpoints, TNS -1.98 ns); met at TT, FF and in `shift`. +4.8 ps after the repair chain | `signoff_2`; `signoff_4` |
-| Hold, all modes and corners | slack >= 0 | +2.2 ps | `signoff_2` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | **36 pins over 320 ps at SS; scan_in[6] and [7] unbuffered**. After the repair chain: 1 pin at SS (368 ps), 17 at FF; ports buffered | `signoff_2`; `signoff_4` |
-| DRC, LVS, routing, antenna | clean | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | `signoff_2` |
-| Static IR drop | at most 3% per rail | 1.55% VDD, 1.57% VSS, 90 feed points a rail on M9 | `signoff_2` |
-| Power at 850 MHz, workload | figure only | 61.0 mW (estimate: SRAM power is the 3 mW a macro stated) | `signoff_2` |
-| Placed standard cells | about 47,000 (own band +/- 10%) | **51,737** after the tree and repairs (taps and fill aside) | `signoff_2` clock report |
-| Utilization over the L | at most 70% placed | 55.5% | `signoff_2` clock report |
-| Core clock insertion delay | at most 350 ps | 347.5 ps SS, 261.2 TT, 213.6 FF | `signoff_2` clock report |
-| Core skew, flops and SRAM clock pins | at most 80 ps | **82.7 ps SS**, 62.1 TT, 52.4 FF | `signoff_2` clock report |
-| Flops within 15 ps of their mean | at most 15 ps | **17.9 SS, 18.9 TT, 21.2 FF** | `signoff_2` clock report |
-| SRAM clock lead over the flops' mean | 20 to 40 ps | **51.4 ps SS**, 33.9 TT, 24.2 FF | `signoff_2` clock report |
-| Hold buffers | under 10% of cell area | 5.28% | `signoff_2` clock report |
-| SLVT share | at most 32% of cells | 16.6% | `signoff_2` clock report |
-| Scan shift through all nine chains | every chain intact | 9 chains, 862 shift cycles, pass | `signoff_2` scan-sim |
-| Four-state run, control outputs after reset | none unknown | pass | `signoff_2` four-state |
-| Bench coverage | 90% of lines and branches | 100%, 100% | `signoff_2` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) | `signoff_4` |
+| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s | `clean_2` bench |
+| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | `clean_2` bench `branches` |
+| Setup, all modes and corners | slack >= 0 | **-13.5 ps at SS in mode `func`** (8 of 15,095 endpoints, TNS -47.3 ps, `rst` into the scalar register file); met at TT, FF and in `shift` | `clean_2` |
+| Hold, all modes and corners | slack >= 0 | **-3.2 ps at FF** in both modes (one endpoint, from input `cmd_in_data[32]`) | `clean_2` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | **27 pins over 320 ps at SS, 25 at TT, 28 at FF** (worst 381 ps, FF); **scan_in[6] and [7] unbuffered** | `clean_2` |
+| Clock pins (sign-off) | slew at TT at most 60 ps; port registers within 5% of the period of the mean | **6 pins over (125 ps); 34 port registers over at SS (64.7 ps), 2 at TT and FF** | `clean_2` |
+| DRC, LVS, routing, antenna | clean | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | `clean_2` |
+| Static IR drop | at most 3% per rail | 1.56% VDD, 1.57% VSS, 90 feed points a rail on M9 | `clean_2` |
+| Power at 850 MHz, workload | figure only | 61.1 mW (estimate: SRAM power is the 3 mW a macro stated) | `clean_2` |
+| Placed standard cells | about 47,000 (own band +/- 10%) | **53,771** after the tree and repairs (taps and fill aside) | `clean_2` clock report |
+| Utilization over the L | at most 70% placed | 55.8% | `clean_2` clock report |
+| Core clock insertion delay | at most 350 ps | **390.2 ps SS**, 298.8 TT, 250.6 FF | `clean_2` clock report |
+| Core skew, flops and SRAM clock pins | at most 80 ps | **129.2 ps SS, 102.9 TT, 92.8 FF** | `clean_2` clock report |
+| Flops within 15 ps of their mean | at most 15 ps | **70.4 SS, 62.4 TT, 61.3 FF** | `clean_2` clock report |
+| SRAM clock lead over the flops' mean | 20 to 40 ps | **52.8 ps SS**, 34.7 TT, 24.8 FF | `clean_2` clock report |
+| Hold buffers | under 10% of cell area | 7.33% | `clean_2` clock report |
+| SLVT share | at most 32% of cells | 16.3% | `clean_2` clock report |
+| Scan shift through all nine chains | every chain intact | 9 chains, 862 shift cycles, pass | `clean_2` scan-sim |
+| Four-state run, control outputs after reset | none unknown | pass | `clean_2` four-state |
+| Frozen pins and outline | equal to `doc/kmc_pins.csv` | 720 pins, pass | `clean_2` pin-check |
+| Bench coverage | 90% of lines and branches | 100% (523 lines), 100% (253 branches) | `clean_2` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) | `clean_2` |
 
 Misses are in bold. Every figure on a path through an SRAM rests on its
 typical-only view, so timing and power there are estimates. The clock
-report figures of `signoff_2` read the flow's extracted SPEF of the final
-database; the report now reads the sign-off run's own extraction, one
-SPEF a corner, when there is one, and fails on a SPEF whose names the
-database does not hold.
+report reads the sign-off run's own extraction, one SPEF a corner, and
+gave the same figures from the flow's SPEF of the final database.
 
 Closed: specification, interface and review table; RTL at full size with
 `SCALAR_REGS` = 96, now frozen (below); the testbench's seven runs,
 coverage (in CI) and mutants, with the settling time after `rst` and the
-age of shadow copies now checked; constraints by mode; the L floorplan,
+age of shadow copies checked; constraints by mode; the L floorplan,
 placement, scan chains, clock tree, global and detailed routing (zero
-violations), fill and GDS; a full sign-off run in both modes with the
-scan, four-state, clock, pin and target scripts.
+violations), fill and GDS; a full `make signoff` from an empty build
+folder, to its verdict in both modes, with the scan, four-state, clock,
+pin and target scripts, and a check that the committed flow rebuilds the
+same stage databases.
 
-Open: a rebuild from an empty build folder through detailed routing and
-sign-off (run `clean_1` reached global routing); the setup miss at SS,
-the slews and the two unbuffered scan inputs on the final database (the
-repair chain of run `eco_2` closes the first and third, but its held
-route leaves spacing markers against the held wires, and its database
-loses the module hierarchy); core skew and SRAM lead at SS, flop spread at every corner; the
-placed-cell count. Hand-off views (`make views`: GDS, abstract LEF,
-Liberty at SS, TT and FF each from a session of its own, netlist, SPEF,
-SDC by mode) were written from the final database into `build/kmc/views`
-and are not committed; they were checked only for the LEF size (349.056
-by 199.8) and for a clock-to-output that differs by corner
-(`bcast0_valid`: 442, 321 and 250 ps at SS, TT and FF at 1.44 fF). The
-rows on the notch edge are removed by a flow hook (`flow/rail_fix.tcl`);
-the floorplan should stop them one rail short in the next full run.
+Open: the clock tree's balance after routing (flop spread, core skew,
+insertion at SS, SRAM lead at SS, clock-pin slew and port-register skew),
+which needs the balance step to work on routed or extracted wires and to
+keep flops off trunk nets, and a new run from the tree; the setup miss at
+SS and the hold miss at FF; the slews and the two unbuffered scan inputs
+(the chains are stitched after the ports are buffered); the placed-cell
+count. Hand-off views (`make views`) were last written from the route_2
+database and not from clean_2's. The rows on the notch edge are removed
+by a flow hook (`flow/rail_fix.tcl`); the floorplan should stop them one
+rail short.
 
 ### RTL freeze
 
