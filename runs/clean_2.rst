@@ -202,9 +202,35 @@ spread 17.9 to 21.2 ps there). Listing the clock arrivals at SS, about
 1,000 flops lie more than 15 ps from the mean and 249 more than 40 ps;
 the latest are whole scalar registers (11 and 14, 385 to 390 ps, against a
 mean of 320), so the lateness sits in those registers' gated branches.
-The tree step's own balance (``flow/cts_post.tcl``) ended with no group to
-move in its placement estimate (4 passes, "0 raised, 0 delayed"), so the
-branches drifted between that estimate and the routed wires. The worst
+Tracing the clock from those registers' flops up to the root, in the
+final database:
+
+::
+
+  flop CLK    <- clknet_2_0_0_u_scalar/g_register[14].register_clk  (BUFx12f, 7 sinks)
+              <- clknet_0_u_scalar/g_register[14].register_clk      (BUFx8, 4 sinks)
+  clock gate  <- delaynet_27_clk   (delaybuf_27_clk, BUFx8, 25 sinks over 20 um in y)
+              <- delaynet_28_clk   (delaybuf_28_clk, BUFx8, 3 sinks, spans 74 um in y)
+              <- clknet_2_0_0_clk  (BUFx12f, 6 sinks)
+
+The 25 sinks of ``delaynet_27_clk`` are the clock gates of scalar
+registers 9 to 11, 14, 15 and 64 to 79 (20 gates, 640 flops) and five
+leaf buffers. Registers 13 and 20, which are not among the late ones,
+take their gate's clock from ``clknet_leaf_9_clk``, a sink of
+``delaynet_28_clk`` beside ``delaybuf_27_clk``, through one balance buffer
+of ``flow/cts_post.tcl``. The two delay buffers are the tree builder's own
+latency balancing (CTS-0033; 14 such buffers in the block). The tree step's balance ended with
+nothing left to move in its placement estimate (4 passes, "0 raised, 0
+delayed"), so the routed wires of that chain are where the branches
+drift. The clock report run on the tree stage's database (``4_cts.odb``) with
+the platform's placement estimate already reads a flop spread of 53.1 ps
+at SS (37.8 TT, 34.9 FF) and a core skew of 88.7 ps at SS, where the
+balance step, which estimates clock wires as M5 (``flow/cts_pre.tcl``),
+had nothing left to move. The balance step's wire model is therefore too
+kind to this chain. A next tree run should keep the builder's delay
+buffers to a small fanout or leave latency balancing to
+``flow/cts_post.tcl``, and judge the balance with a clock wire model
+checked against sign-off's extraction. The worst
 clock-pin slew, on ``u_broadcast1/bcast_valid``, comes from a flop that
 hangs directly on a trunk net (``clknet_4_10_0_clk_regs``, three sinks)
 about 100 um from its BUFx12f driver. The port-skew misses are the same
@@ -214,9 +240,53 @@ property of the flow: the balance step needs a check on routed or
 extracted wires, and a rule that keeps flops off trunk nets, before the
 tree targets can be called met by the flow.
 
-6. What was not run
+6. Sign-off again with every miss listed (run signoff_5)
+=======================================================
+
+``make signoff SIGNOFF_FLAGS='-j 12'`` ran on commit ``0398412``, which
+lists every miss of clean_2 in ``signoff/pending``, on the same database,
+in a checkout whose locked limits were beside it:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  OPEN  slack        33 of 36 items passed
+  OPEN  clocks       11 of 16 items passed
+  OPEN  electrical   6 of 13 items passed
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN kmc (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled clean_2's (the record check compares them within
+2%). The project's own checks gave the same results as in clean_2: scan,
+four-state and pin table passed, the clock report and the targets failed
+on the items listed above (8 of 17 targets met). The ``rtl`` check notes that one of its 22,780 compare points
+(``u_command.buffer_code[0][7]``) rests on 20,000 random cycles rather
+than a proof.
+
+7. Threshold-voltage swap on this database (trial vt_3)
+=======================================================
+
+``make vt-swap`` with clean_2's sign-off parasitics swapped 4,006 cells
+to SLVT (no cell moved, no wire changed). Sign-off's timing group alone
+(``signoff run --only timing -D variant=vt``) then read:
+
+::
+
+  fail setup/func/SS: -0.000211 ns (at least 0), rst to u_scalar/g_register[4].value[6]$_DFF_P_/D;
+       1 of 15095 endpoints miss
+  fail hold/func/FF: -0.003196 ns, the same input path as before
+  slew: 25 pins over at SS and TT, 28 at FF
+
+The swap takes setup from -13.5 ps on 8 endpoints to -0.2 ps on one, and
+leaves hold and the slews as they were. The swap's own session read
+-47.4 ps after it (-60.6 before), since it times the ports with the flow
+SDC; that gap is why its 20 ps target falls short at sign-off. Variant
+vt is not the final database, and the other groups were not run on it.
+
+8. What was not run
 ===================
 
-No repair was made on this database in this run. The hand-off views were
-not written from it. The threshold-voltage swap and the held-wire repair
-chain of run eco_2 were run only on the layout of route_2.
+No repair was made on the final database. The hand-off views were not
+written from it. The held-wire repair round of run eco_2 was run only on
+the layout of route_2.

@@ -160,6 +160,26 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 6,708
      - 2026-12-21, 24ca8df
+   * - signoff_5
+     - sign-off of clean_2's database again, every miss listed: SIGNOFF
+       OPEN
+     - -13.5
+     - -47.3
+     - -3.2 at FF
+     - 0
+     - deck, LVS and routing check passed
+     - 6,708
+     - 2026-12-21, 0398412
+   * - vt_3
+     - threshold-voltage swap on clean_2 (4,006 cells to SLVT); sign-off
+       timing group only
+     - -0.2 (one endpoint)
+     - -0.2
+     - -3.2 at FF
+     - 0
+     - not run
+     - not measured
+     - 2026-12-21, 24ca8df
 
 2. Records
 ==========

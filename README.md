@@ -22,8 +22,11 @@ The design is **not signed off**. The final database is the one that
 `make signoff` rebuilt from an empty build folder in run `clean_2`
 (commit `24ca8df`), whose sign-off gave **SIGNOFF FAIL**: a hold miss and
 two clock items had no row in `signoff/pending` when it started, since
-they did not occur on the earlier layout. Every miss of that run now
-stands in `signoff/pending` with its figure. The figures below come from
+they did not occur on the earlier layout. With every miss of that run
+listed in `signoff/pending`, the same database gave **SIGNOFF OPEN** in
+run `signoff_5` (commit `0398412`: 26 checks passed, open: slack, clocks,
+electrical; lock and record passed, every figure equal to clean_2's).
+The figures below come from
 run `clean_2` unless the Run column names another; `runs/` holds the
 records, report excerpts and pictures (`runs/clean_2.rst` for this run).
 
@@ -38,18 +41,25 @@ what the flow rebuilds.
 What the rebuild shows: its clock tree is much less even after routing
 than route_2's. Flops spread 70.4 ps from their mean at SS (17.9 on
 route_2); whole scalar registers (11 and 14) come 65 to 70 ps late behind
-their clock gates, which also sets the insertion delay (390.2 ps at SS),
+their clock gates, which hang with 18 other gates on one net behind two
+of the tree builder's latency-balancing delay buffers. That also sets the
+insertion delay (390.2 ps at SS),
 the core skew and the port-register skew that sign-off reports. One flop
 hangs directly on a trunk net about 100 um from its driver (clock-pin
-slew 125 ps at TT). The tree step's own balance had nothing left to move
-in its placement estimate, so the drift comes in with the routed wires.
+slew 125 ps at TT). The tree step's own balance, which estimates clock
+wires as M5, had nothing left to move, while the clock report on the
+same tree database with the platform's estimate already reads 53.1 ps of
+flop spread at SS, and sign-off's extraction 70.4: the balance step's
+wire model is too kind to that delay chain.
 
 A repair chain was tried on the `route_2` database in run `eco_2`: a
 threshold-voltage swap (`make vt-swap`, no wire changed) cleared setup
 there (+4.8 ps at SS, sign-off run `signoff_4`), and a repair round routed
 with every other wire held (`make eco`) buffered the two scan inputs but
-left 104 spacing markers against the held wires. Neither has been run on
-the clean_2 database.
+left 104 spacing markers against the held wires. On the clean_2
+database the swap alone (trial `vt_3`, 4,006 cells to SLVT) takes setup
+to -0.2 ps on one endpoint in sign-off's timing group and leaves the hold
+miss and the slews; the repair round has not been run on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -93,8 +103,9 @@ same stage databases.
 
 Open: the clock tree's balance after routing (flop spread, core skew,
 insertion at SS, SRAM lead at SS, clock-pin slew and port-register skew),
-which needs the balance step to work on routed or extracted wires and to
-keep flops off trunk nets, and a new run from the tree; the setup miss at
+which needs the builder's delay buffers kept to a small fanout, a
+balance step whose clock wire model is checked against sign-off's
+extraction, no flop on a trunk net, and a new run from the tree; the setup miss at
 SS and the hold miss at FF; the slews and the two unbuffered scan inputs
 (the chains are stitched after the ports are buffered); the placed-cell
 count. Hand-off views (`make views`) were last written from the route_2
