@@ -103,6 +103,13 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The stock arguments, with no non-default rule on the clock nets. With
+# the double-spacing rule, the gated subtrees of the scalar registers (96
+# parallel nets about 70 um long under the M5 and M6 straps) took global
+# routes three to five times their extent, which made those registers up to
+# 88 ps late at SS against the placement estimate (runs/tree_1.rst).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(KMC_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(KMC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -111,7 +118,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(KMC_FLOW)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(KMC_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KMC_FLOW)/grt_post.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -5,7 +5,8 @@
 # The tree builder hangs the 135 clock gates on a tree of their own and
 # balances it against the register tree only coarsely, so gated groups
 # land up to 50 ps from the flops' mean. Each group is moved here as a
-# whole. A group is the flops below one clock gate or one leaf buffer, or
+# whole. A group is the flops below one clock gate or below one tree buffer
+# that drives registers only, or
 # the SRAM pins below one bank gate, which lead the flops by
 # kmc_sram_lead. The target is the group mean at kmc_target_rank of the
 # ordered flop groups. Groups later than that are hung one level higher
@@ -84,7 +85,7 @@ proc kmc_groups { block } {
       lappend groups [list [$inst findITerm CLK] $kind $sinks]
       continue
     }
-    if { ![kmc_is_buffer $master] || ![string match clkbuf_leaf*_clk_regs [$inst getName]] } {
+    if { ![kmc_is_buffer $master] || ![regexp {^clkbuf_.*_clk_regs$} [$inst getName]] } {
       continue
     }
     set output [$inst findITerm Y]
@@ -101,6 +102,74 @@ proc kmc_groups { block } {
     }
   }
   return $groups
+}
+
+# The builder hangs a few registers on trunk nets, up to 100 um from their
+# driver, where they come early and their clock pins see the trunk's slew.
+# Each such register is moved to the nearest leaf net of its tree.
+proc kmc_trunk_sinks { } {
+  set block [ord::get_db_block]
+  set leaves {}
+  set trunks {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^clkbuf_(.*)_(clk_regs|ring_clk)$} [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set drives 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load   [$iterm getInst]
+      set master [$load getMaster]
+      if { [string match ICG* [$master getName]] } {
+        incr drives
+      } elseif { [kmc_is_buffer $master] } {
+        set output [$load findITerm Y]
+        if { $output != "NULL" && [$output getNet] != "NULL" &&
+             [llength [[$output getNet] getITerms]] > 1 } {
+          incr drives
+        }
+      } elseif { [$master isSequential] } {
+        lappend registers $iterm
+      }
+    }
+    regexp {_(clk_regs|ring_clk)$} [$inst getName] -> tree
+    if { $drives == 0 && [string match clkbuf_leaf_* [$inst getName]] } {
+      lappend leaves [list $tree $inst $net]
+    } elseif { $drives > 0 && [llength $registers] > 0 } {
+      lappend trunks [list $tree $registers]
+    }
+  }
+  set moved 0
+  foreach trunk $trunks {
+    lassign $trunk tree registers
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign $leaf leaf_tree leaf_inst leaf_net
+        if { $leaf_tree != $tree } {
+          continue
+        }
+        lassign [$leaf_inst getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if { $best == "" || $distance < $best_distance } {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      if { $best != "" } {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 942 "Clock trunks: $moved registers moved to leaf nets."
 }
 
 proc kmc_mean { sinks } {

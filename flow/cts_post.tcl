@@ -9,6 +9,8 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_balance.tcl]
+kmc_trunk_sinks
+estimate_parasitics -placement
 kmc_balance flops 6
 kmc_balance sram 4
 
