@@ -63,27 +63,36 @@ ECO_VARIANT  ?= eco
 ECO_DB       ?= 6_final.odb
 ECO_SIGNOFF  ?= $(SIGNOFF_OUT)/kmc
 ECO_STEPS    ?= design setup hold
-ECO_PORT_BUFFERS ?= scan_in[6] scan_in[7]
+# Ports to buffer in the round (port names); the flow buffers the scan
+# inputs before the tree since commit 46b713f.
+ECO_PORT_BUFFERS ?=
 ECO_MODE     ?= func
+# held: the touched nets are routed with every other wire held (it left
+# spacing markers against the held wires in run signoff_4); incremental:
+# the router takes the touched nets in the database itself and may move
+# their neighbours.
+ECO_ROUTE    ?= held
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/kmc/$(ECO_VARIANT)
 ECO_LOGS      = $(FLOW_WORK)/logs/asap7/kmc/$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_IN=$(FLOW_RESULTS) ECO_DB=$(ECO_DB) ECO_OUT=$(ECO_RESULTS) \
-	  ECO_STEPS='$(ECO_STEPS)' ECO_ROUTE=held ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
+	  ECO_STEPS='$(ECO_STEPS)' ECO_ROUTE=$(ECO_ROUTE) ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
 	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_$(ECO_MODE).sdc $(CURDIR)/constraints/kmc_flow.sdc" \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CURDIR)/flow/eco.tcl \
 	  2>&1 | tee $(ECO_LOGS)/6_eco.log
-	cd $(ECO_RESULTS) && openroad -python -exit $(CURDIR)/flow/held_route.py \
-	  6_eco_open.def 6_eco_nets.txt 6_eco_cells.txt 6_eco_lefs.txt 6_eco_routed.def \
-	  2>&1 | tee $(ECO_LOGS)/6_eco_route.log
-	cd $(ECO_RESULTS) && python3 $(CURDIR)/flow/def_splice.py \
-	  6_eco_open.def 6_eco_routed.def 6_eco_routed.def.nets 6_eco_spliced.def
-	ECO_IN=$(FLOW_RESULTS) ECO_OUT=$(ECO_RESULTS) \
-	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CURDIR)/flow/held_finish.tcl \
-	  2>&1 | tee $(ECO_LOGS)/6_eco_finish.log
+	if [ "$(ECO_ROUTE)" = held ]; then \
+	  cd $(ECO_RESULTS) && openroad -python -exit $(CURDIR)/flow/held_route.py \
+	    6_eco_open.def 6_eco_nets.txt 6_eco_cells.txt 6_eco_lefs.txt 6_eco_routed.def \
+	    2>&1 | tee $(ECO_LOGS)/6_eco_route.log && \
+	  python3 $(CURDIR)/flow/def_splice.py \
+	    6_eco_open.def 6_eco_routed.def 6_eco_routed.def.nets 6_eco_spliced.def && \
+	  cd $(CURDIR) && ECO_IN=$(FLOW_RESULTS) ECO_OUT=$(ECO_RESULTS) \
+	    openroad -exit -no_splash -threads $(FLOW_CORES) $(CURDIR)/flow/held_finish.tcl \
+	    2>&1 | tee $(ECO_LOGS)/6_eco_finish.log; \
+	fi
 	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) flow-do-6_report flow-do-gds
 
 # Threshold-voltage swap on the routed database (FLOW_RESULTS), written as
@@ -133,10 +142,10 @@ flow-%:
 # The final database is the routed one (variant base). With
 # FINAL_VARIANT=eco it is the end of the repair chain on it: sign-off times
 # the routed database, the threshold-voltage swap (variant vt) reads those
-# parasitics, and the repair round on the swapped database buffers the
-# slews and the ports that are left. The chain's held route leaves
-# spacing markers against the held wires (run signoff_4), so it is not the
-# default.
+# parasitics, and the repair round on the swapped database repairs the
+# slews, setup and hold that are left, routed in the database itself (the
+# held route left spacing markers against the held wires in run
+# signoff_4).
 FINAL_VARIANT  ?= base
 FINAL_RESULTS   = $(FLOW_WORK)/results/asap7/kmc/$(FINAL_VARIANT)
 PRE_ECO_OUT     = $(SIGNOFF_OUT)/pre_eco
@@ -146,7 +155,8 @@ $(FINAL_RESULTS)/6_final.gds:
 	-signoff run $(SIGNOFF_CONFIG) -D variant=base --only timing --out $(PRE_ECO_OUT)
 	test -f $(PRE_ECO_OUT)/parasitics/SS.spef -a -f $(PRE_ECO_OUT)/parasitics/FF.spef
 	$(MAKE) vt-swap VT_SIGNOFF=$(PRE_ECO_OUT)
-	$(MAKE) eco FLOW_VARIANT=vt ECO_STEPS=design ECO_SIGNOFF=$(PRE_ECO_OUT)
+	$(MAKE) eco FLOW_VARIANT=vt ECO_STEPS='design setup hold' ECO_ROUTE=incremental \
+	  ECO_SIGNOFF=$(PRE_ECO_OUT)
 else
 $(FINAL_RESULTS)/6_final.gds:
 	$(MAKE) place cts grt route finish

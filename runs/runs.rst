@@ -180,6 +180,16 @@ cells. The runs are listed below.
      - not run
      - not measured
      - 2026-12-21, 24ca8df
+   * - tree_1
+     - tree without the double-spacing rule, trunk registers moved,
+       scan inputs buffered, on clean_2's placement; to global route
+     - -8.7 (2 endpoints)
+     - -8.7
+     - no violation
+     - 0
+     - not routed
+     - not measured
+     - 2026-12-21, 46b713f
 
 2. Records
 ==========
@@ -223,3 +233,7 @@ Each run that decided something has a record of its own, listed below.
      - The committed flow rebuilds the same stage databases from an empty
        folder; the rebuilt tree misses its balance after routing, and its
        sign-off misses are listed with their figures
+   * - ``tree_1.rst``
+     - The clock nets lose the double-spacing rule, which had detoured the
+       scalar registers' subtrees; a tree is judged on global-route
+       parasitics before detailed routing

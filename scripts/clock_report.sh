@@ -45,6 +45,10 @@ if [ -n "$SPEF_DIR" ]; then
   done
 elif [ -z "$SPEF" ] && [ -f "${ODB%.odb}.spef" ]; then
   SPEF=${ODB%.odb}.spef
+elif [ -z "$SPEF" ] && [ -f "${ODB%.odb}_slow.spef" ]; then
+  # The global-route stage writes one file a corner (flow/grt_post.tcl);
+  # their wires are the same, and each session loads its own Liberty.
+  SPEF=${ODB%.odb}_slow.spef
 fi
 if [ -n "$SPEF" ] && [ ! -f "$SPEF" ]; then
   echo "CLOCK FAIL: no SPEF '$SPEF'"

@@ -18,6 +18,13 @@ placement.
 
 ## Status
 
+Run `tree_1` (flow of commit `46b713f`: clock nets without the
+double-spacing rule, trunk registers moved, scan inputs buffered) routed
+clean in 42 min and gave SIGNOFF FAIL with a much more even tree (flop
+spread 32.3 ps at SS against 70.4); `runs/tree_1.rst` records it and
+`runs/signoff.csv` holds its figures. The text and table below still
+describe run `clean_2` until they are rewritten from tree_1's repair chain.
+
 The design is **not signed off**. The final database is the one that
 `make signoff` rebuilt from an empty build folder in run `clean_2`
 (commit `24ca8df`), whose sign-off gave **SIGNOFF FAIL**: a hold miss and
