@@ -182,14 +182,47 @@ cells. The runs are listed below.
      - 2026-12-21, 24ca8df
    * - tree_1
      - tree without the double-spacing rule, trunk registers moved,
-       scan inputs buffered, on clean_2's placement; to global route
-     - -8.7 (2 endpoints)
-     - -8.7
-     - no violation
+       scan inputs buffered, on clean_2's placement; routed in 42 min,
+       full sign-off: SIGNOFF FAIL
+     - -26.0 (41 endpoints)
+     - -359.3
+     - -8.0 at FF (6 inputs)
      - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 6,554
+     - 2026-12-21, 46b713f
+   * - cts_nid
+     - trial on clean_2's placement: tree without the builder's latency
+       balancing (``-no_insertion_delay``); free flops about 100 ps
+       early, not kept
+     - not timed
+     - not timed
+     - not timed
+     - probe only
      - not routed
      - not measured
-     - 2026-12-21, 46b713f
+     - 2026-12-21, f594c0b with CTS_ARGS set for the run
+   * - tree_2
+     - trial on clean_2's placement: gates sized before the balance, a
+       second balance, late gated subtrees one level shallower; judged
+       on global-route parasitics, not kept
+     - not timed
+     - not timed
+     - not timed
+     - probe only
+     - not routed
+     - not measured
+     - 2026-12-21, uncommitted hook changes on 6249a0a
+   * - eco_3
+     - swap (1,430 cells to SLVT) and a repair round routed in the
+       database, on tree_1; full sign-off with every miss listed
+     - +4.5
+     - 0
+     - +4.3
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 6,558
+     - 2026-12-21, 6249a0a
 
 2. Records
 ==========
@@ -236,4 +269,5 @@ Each run that decided something has a record of its own, listed below.
    * - ``tree_1.rst``
      - The clock nets lose the double-spacing rule, which had detoured the
        scalar registers' subtrees; a tree is judged on global-route
-       parasitics before detailed routing
+       parasitics before detailed routing; the repair chain (run eco_3)
+       meets setup and hold, routed in the database itself

@@ -37,11 +37,14 @@ the balance step uses (clock wires as M5).
 Most groups read 7 to 10 ps later on global-route parasitics than in the
 estimate. The exceptions are the scalar registers' gated subtrees, 65 to
 89 ps later (94 of 803 groups more than 20 ps). A trace through one of
-them (register 17) shows where: the net from the first buffer below the
+them (register 17) shows where, on a trial tree that the builder had
+built without its latency-balancing buffers (trial cts_nid, ``-no_insertion_delay``,
+not kept: the free flops then came about 100 ps early) and whose gated
+subtrees have the same form: the net from the first buffer below the
 gate to its four leaf buffers, which spans 70 um along one row, took 6 ps
 in the estimate and 70 ps on global-route parasitics, with a 233 ps
-transition at the leaf buffers. Its route ran 175 um on M5 and 84 um on
-M6 for a horizontal extent of 67 um. Each of the 96 register subtrees
+transition at the leaf buffers. Its global route ran 175 um on M5 and
+84 um on M6 for a horizontal extent of 67 um. Each of the 96 register subtrees
 has such a net, all of them in the register file's rows, and every one
 carried the tree builder's double-spacing rule, on the layers that also
 hold the M5 and M6 straps. Without the rule the worst group fell from
@@ -235,3 +238,93 @@ and the clock-pin slew misses from 6 pins to one; the port-register skew
 and the two scan-input port buffers now pass. Setup is worse (-26.0 ps
 on 41 endpoints against -13.5 on 8), and so is hold at FF (-8.0 ps on 6
 input endpoints against -3.2 on one).
+
+6. Repair chain on the routed database
+======================================
+
+The chain that ``make signoff FINAL_VARIANT=eco`` builds, run step by
+step on tree_1's database with the parasitics of the sign-off run above:
+
+- ``make vt-swap`` (variant ``vt``, no wire changed): 1,430 cells to
+  their SLVT flavour over four setup rounds and one slew round; the swap
+  session then read setup -9.87 ps and hold -5.20 ps, with 22 endpoints
+  under its 20 ps setup target and no swap left to make.
+- ``make eco FLOW_VARIANT=vt ECO_ROUTE=incremental ECO_STEPS="design
+  setup hold"`` (variant ``eco``): 8 buffers on 9 nets for slew and
+  capacitance, 3 cells cloned for setup, 41 hold buffers; the session
+  read setup +5.69 ps and hold +5.02 ps. The 101 nets on added or resized
+  cells lost their wires and the router took them in the database itself:
+  561, 12, 8 and 0 violations after its passes. The flow's final report
+  read a setup WNS of +0.19 ps.
+
+The sign-off of the repaired database (variant ``eco``, run ``eco_3``)
+met setup (+4.5 ps) and hold (+4.3 ps) at every corner in both modes,
+and the capacitance miss is gone:
+
+::
+
+  figures: bench_broadcasts_per_cycle=1 synth_cells=44064 die_area_um2=69741 core_area_um2=69150
+    cell_area_um2=6558.3 wire_length_um=7.0982e+05 power_mw=61.057 period_ns=1.176
+    setup_slack_ns=0.004516 hold_slack_ns=0.004343 timed_endpoints=31386 exceptions=6
+    excepted_endpoints=812 max_delays_ns=11.176 broadcast_rate_mhz=850.34
+  fail slew/func/FF, slew/shift/FF: 9 pins over; worst u_scalar/_50341_/A 0.3271 ns (at most 0.32)
+  fail slew/func/TT, slew/shift/TT (clocks): 60.746 ps (at most 60), u_broadcast1/bcast_valid$_SDFF_PP0_/CLK
+
+That run still read FAIL, since four rows of ``signoff/pending`` (setup,
+hold, port buffers, port-register skew) no longer had a miss under them.
+With the rows rewritten to this run's misses, the same database was
+signed off again (section 8). Its own checks: scan, four-state and pin
+table passed; clock report and targets failed (10 of 17 met):
+
+::
+
+  placed cells              -            51990  42300 to 51700    FAIL
+  hold buffer area %        -             5.69  under 10          pass
+  SLVT cells %              -             19.6  at most 32        pass
+  core insertion ps         SS           352.6  at most 350       FAIL
+  core skew ps              SS            88.7  at most 80        FAIL
+  flop spread ps            SS            32.2  at most 15        FAIL
+  SRAM lead ps              SS            49.7  20 to 40          FAIL
+  core skew ps              TT            62.9  at most 80        pass
+  flop spread ps            TT            27.8  at most 15        FAIL
+  SRAM lead ps              TT            30.8  20 to 40          pass
+  core skew ps              FF            51.4  at most 80        pass
+  flop spread ps            FF            27.7  at most 15        FAIL
+  SRAM lead ps              FF            20.5  20 to 40          pass
+
+7. Trial tree_2, not kept
+=========================
+
+On the same placement, at 3 threads, a trial changed the tree step's
+hook: gates sized before the balance, a second flop balance after the
+legalization, and for gated groups still late after their raise, the
+first buffer level below the gate taken off (56 subtrees). In the
+placement estimate it balanced; on global-route parasitics
+(``scripts/clock_probe.tcl``) its flops read mean 330.6, minimum 312.0
+and maximum 393.6 ps at SS, against 328.6, 312.7 and 358.5 for tree_1:
+the collapsed subtrees (scalar registers 64 to 68 among them) came 61 ps
+late, since the gate then drives the 70 um net itself. The trial's hook
+changes are not in the repository.
+
+8. Sign-off with every miss listed
+==================================
+
+With ``signoff/pending`` rewritten to run eco_3's misses, ``make signoff
+FINAL_VARIANT=eco SIGNOFF_FLAGS="-j 14"`` on the same database, 36 min:
+
+::
+
+  SIGNOFF OPEN kmc (not signed off): 27 passed; open: clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+  OPEN  electrical   11 of 13 items passed
+    fail slew/func/FF, slew/shift/FF: 9 pins over; worst u_scalar/_50341_/A 0.3271 ns (at most 0.32)
+  OPEN  clocks       14 of 16 items passed
+    fail slew/func/TT, slew/shift/TT: 60.746 ps (at most 60), u_broadcast1/bcast_valid$_SDFF_PP0_/CLK
+  PASS  slack        36 of 36 items passed
+  PASS  record       17 of 17 items passed
+  PASS  drc          3 of 3 items passed (the deck on 140 of the die's 700 windows)
+  PASS  rtl          7 of 7 items passed (1 of 22780 compare points on 20000 random cycles)
+
+Every other group passed, IR drop at 1.55% (VDD) and 1.57% (VSS), and
+the mutants caught 28 of 30 and 20 of 20 in control (the two known
+survivors). The project's own checks gave the figures of section 6.
