@@ -87,7 +87,7 @@ with the scan, four-state, clock, pin and target scripts, and a check
 that the committed flow rebuilds the same stage databases.
 
 Open: the tree's balance (flop spread, core skew and insertion at SS, SRAM
-lead at SS): the gated subtrees that the balance raised once stay 25 to
+lead at SS): the gated subtrees that the balance raised once stay up to
 32 ps late, the free leaf groups sit about 20 ps early, and the SRAM lead
 shrinks by 29 ps from SS to FF, more than its 20 ps window. The 9 slews
 at FF, the one clock pin at 60.7 ps and the placed-cell count (290 over
