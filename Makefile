@@ -139,14 +139,14 @@ flow-check-faults:
 flow-%:
 	$(FLOW) $*
 
-# The final database is the routed one (variant base). With
-# FINAL_VARIANT=eco it is the end of the repair chain on it: sign-off times
-# the routed database, the threshold-voltage swap (variant vt) reads those
-# parasitics, and the repair round on the swapped database repairs the
-# slews, setup and hold that are left, routed in the database itself (the
-# held route left spacing markers against the held wires in run
-# signoff_4).
-FINAL_VARIANT  ?= base
+# The final database is the end of the repair chain on the routed one
+# (FINAL_VARIANT=eco): sign-off times the routed database (variant base),
+# the threshold-voltage swap (variant vt) reads those parasitics, and the
+# repair round on the swapped database repairs the slews, setup and hold
+# that are left, routed in the database itself (the held route left
+# spacing markers against the held wires in run signoff_4).
+# FINAL_VARIANT=base signs off the routed database as it is.
+FINAL_VARIANT  ?= eco
 FINAL_RESULTS   = $(FLOW_WORK)/results/asap7/kmc/$(FINAL_VARIANT)
 PRE_ECO_OUT     = $(SIGNOFF_OUT)/pre_eco
 ifeq ($(FINAL_VARIANT),eco)
