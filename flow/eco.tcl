@@ -61,6 +61,76 @@ if { [info exists ::env(ECO_PORT_BUFFERS)] } {
   }
 }
 
+# Loads whose slew comes from a long routed wire: on the eco_3 database
+# repair_design found two such nets and changed neither (a 57-load net of
+# 89 um left nine loads at 327 ps at FF). On each signal net with a load
+# over share_fix of the limit (the Liberty default_max_transition, 320 ps),
+# the loads over share_take of it get a buffer of their own at their centre,
+# driven by the net. Clock nets are left to the tree.
+proc kmc_split_wire_slews { limit share_fix share_take } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set checked 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0.0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if { $pin == "NULL" } {
+        error "ECO: no timing pin for [$iterm getName]"
+      }
+      if { [get_property $pin is_clock] } {
+        set clock 1
+        break
+      }
+      set slew [get_property $pin slew_max]
+      if { ![string is double -strict $slew] } {
+        continue
+      }
+      incr checked
+      if { $slew > $worst } {
+        set worst $slew
+      }
+      if { $slew > $share_take * $limit } {
+        lappend loads $iterm
+      }
+    }
+    if { $clock || $driver == "" || $worst <= $share_fix * $limit } {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set names {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set scale [expr {double($dbu) * [llength $loads]}]
+    incr split
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $names \
+      -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    puts [format "ECO: net %s split, %d of its loads over %.0f ps (worst %.1f ps)" \
+      [$net getName] [llength $loads] [expr {$share_take * $limit}] $worst]
+  }
+  if { $checked == 0 } {
+    error "ECO: no load slews read"
+  }
+  puts "ECO: $split nets split for wire slews ($checked load pins read)"
+}
+
 # Slew first, since long slews also cost setup, then setup and hold.
 # ECO_STEPS can leave some out (after a threshold-voltage swap only the
 # slew repair is left).
@@ -70,6 +140,7 @@ if { [info exists ::env(ECO_STEPS)] } {
 }
 if { "design" in $steps } {
   repair_design -slew_margin 10
+  kmc_split_wire_slews 320.0 0.9 0.8
 }
 if { "setup" in $steps } {
   repair_timing -setup -setup_margin 5
