@@ -66,8 +66,9 @@ if { [info exists ::env(ECO_PORT_BUFFERS)] } {
 # 89 um left nine loads at 327 ps at FF). On each signal net with a load
 # over share_fix of the limit (the Liberty default_max_transition, 320 ps),
 # the loads over share_take of it get a buffer of their own at their centre,
-# driven by the net. Clock nets are left to the tree.
-proc kmc_split_wire_slews { limit share_fix share_take } {
+# driven by the net, unless the net is under the limit and those loads have
+# less than min_slack (ps) of setup slack. Clock nets are left to the tree.
+proc kmc_split_wire_slews { limit share_fix share_take min_slack } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
@@ -108,6 +109,22 @@ proc kmc_split_wire_slews { limit share_fix share_take } {
     if { $clock || $driver == "" || $worst <= $share_fix * $limit } {
       continue
     }
+    # The buffer delays the loads it takes. Under the limit itself, a net
+    # whose taken loads have less than min_slack of setup slack is kept:
+    # in trial eco_4 the reset net (309.6 ps) was split and one reset path
+    # into the scalar register file then missed by 1.4 ps at sign-off.
+    set slack_min ""
+    foreach iterm $loads {
+      set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+      if { [string is double -strict $slack] && ($slack_min == "" || $slack < $slack_min) } {
+        set slack_min $slack
+      }
+    }
+    if { $worst <= $limit && $slack_min != "" && $slack_min < $min_slack } {
+      puts [format "ECO: net %s kept, worst slew %.1f ps under the limit, setup slack %.1f ps" \
+        [$net getName] $worst $slack_min]
+      continue
+    }
     set x 0.0
     set y 0.0
     set names {}
@@ -140,10 +157,13 @@ if { [info exists ::env(ECO_STEPS)] } {
 }
 if { "design" in $steps } {
   repair_design -slew_margin 10
-  kmc_split_wire_slews 320.0 0.9 0.8
+  kmc_split_wire_slews 320.0 0.9 0.8 50.0
 }
+# The setup margin covers the estimate of the rerouted nets: in trial
+# eco_4 the round read +5.7 ps on a reset path through a split net that
+# the sign-off extraction then read at -1.4 ps.
 if { "setup" in $steps } {
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 10
 }
 if { "hold" in $steps } {
   repair_timing -hold -hold_margin 5
