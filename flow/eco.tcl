@@ -168,6 +168,14 @@ if { "setup" in $steps } {
 if { "hold" in $steps } {
   repair_timing -hold -hold_margin 5
 }
+# A resized cell may have grown over its neighbour: it is free to move.
+# Locked, it kept its place in run clean_4's first repair round and
+# overlapped the cell beside it (a placement and LVS short at sign-off).
+foreach inst $locked {
+  if { [dict get $before [$inst getName]] != [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
