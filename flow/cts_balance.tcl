@@ -20,9 +20,6 @@ set ::kmc_balance_tol 6.0
 set ::kmc_target_rank 0.75
 set ::kmc_delay_cell  BUFx2_ASAP7_75t_L
 set ::kmc_leaf_sizes  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ::kmc_net_sizes   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set ::kmc_clock_slew  70.0
-set ::kmc_leaf_reach  30.0
 
 proc kmc_slow_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
@@ -109,8 +106,7 @@ proc kmc_groups { block } {
 
 # The builder hangs a few registers on trunk nets, up to 100 um from their
 # driver, where they come early and their clock pins see the trunk's slew.
-# Each such register is moved to the nearest leaf net of its tree, if one
-# is within kmc_leaf_reach (um).
+# Each such register is moved to the nearest leaf net of its tree.
 proc kmc_trunk_sinks { } {
   set block [ord::get_db_block]
   set leaves {}
@@ -147,11 +143,7 @@ proc kmc_trunk_sinks { } {
       lappend trunks [list $tree $registers]
     }
   }
-  set moves {}
-  set far {}
   set moved 0
-  set buffered 0
-  set dbu [$block getDbUnitsPerMicron]
   foreach trunk $trunks {
     lassign $trunk tree registers
     foreach iterm $registers {
@@ -170,87 +162,14 @@ proc kmc_trunk_sinks { } {
           set best_distance $distance
         }
       }
-      if { $best != "" && $best_distance <= $::kmc_leaf_reach * $dbu } {
-        lappend moves [list $iterm $best]
-      } else {
-        lappend far [list $iterm $tree $x $y]
+      if { $best != "" } {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
       }
     }
   }
-
-  # No leaf within reach: in run eco_3 a broadcast register among gated
-  # groups went to a leaf 70 um away, and its clock pin broke the slew
-  # limit. It gets a leaf buffer of its own at the register. The buffers
-  # go in before any pin is moved, since the resizer refuses to work on
-  # parasitics that a moved pin has made stale (EST-0104).
-  foreach entry $far {
-    lassign $entry iterm tree x y
-    incr buffered
-    set inst [$iterm getInst]
-    insert_buffer -buffer_cell [lindex $::kmc_leaf_sizes 0] \
-      -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_trunk_${buffered}_$tree -net_name clknet_trunk_${buffered}_$tree
-  }
-  foreach entry $moves {
-    lassign $entry iterm best
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-  }
-  utl::info FLW 942 "Clock trunks: $moved registers moved to leaf nets, $buffered given a leaf buffer."
-}
-
-# Worst slew at SS (ps) over the loads of an instance's output net
-proc kmc_load_slew { inst } {
-  set worst 0.0
-  set output [$inst findITerm Y]
-  if { $output == "NULL" || [$output getNet] == "NULL" } {
-    return $worst
-  }
-  foreach iterm [[$output getNet] getITerms] {
-    if { $iterm == $output } {
-      continue
-    }
-    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
-    if { [string is double -strict $slew] && $slew > $worst } {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-# A raised group hangs on a net nearer the root, so that net's driver takes
-# its load: after the raise, 20 gates and 5 leaf buffers hung on one BUFx8
-# in run eco_3, at 120 ps of slew at their clock pins (SS), and their
-# groups stayed late. Every tree buffer whose loads see more than
-# kmc_clock_slew at SS is moved up a size, a step a round.
-proc kmc_size_drivers { } {
-  global kmc_net_sizes kmc_clock_slew
-  set block [ord::get_db_block]
-  set total 0
-  for { set round 1 } { $round <= 4 } { incr round } {
-    set resized 0
-    foreach inst [$block getInsts] {
-      if { ![regexp {^(clkbuf|delaybuf|clkbalance)_} [$inst getName]] } {
-        continue
-      }
-      set size [lsearch $kmc_net_sizes [[$inst getMaster] getName]]
-      if { $size < 0 || $size == [llength $kmc_net_sizes] - 1 } {
-        continue
-      }
-      if { [kmc_load_slew $inst] > $kmc_clock_slew } {
-        replace_cell [$inst getName] [lindex $kmc_net_sizes [expr {$size + 1}]]
-        incr resized
-      }
-    }
-    estimate_parasitics -placement
-    incr total $resized
-    if { $resized == 0 } {
-      break
-    }
-  }
-  utl::info FLW 943 "Clock tree drivers: $total size steps for slews over $kmc_clock_slew ps at SS."
+  utl::info FLW 942 "Clock trunks: $moved registers moved to leaf nets."
 }
 
 proc kmc_mean { sinks } {
@@ -361,9 +280,6 @@ proc kmc_balance { kinds passes } {
       incr raised
     }
     estimate_parasitics -placement
-    if { $raised > 0 } {
-      kmc_size_drivers
-    }
 
     # Early: one more delay buffer ahead of the driver
     foreach input $early {
