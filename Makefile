@@ -194,7 +194,7 @@ views: | $(FINAL_RESULTS)/6_final.gds
 	done
 
 # Signal layers of the routed GDS
-ROUTE_PNG ?= runs/tree_1.png
+ROUTE_PNG ?= runs/clean_3.png
 route-picture: | $(FINAL_RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/route_picture.py $(FINAL_RESULTS)/6_final.gds $(ROUTE_PNG)
 

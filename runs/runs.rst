@@ -223,6 +223,57 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 6,558
      - 2026-12-21, 6249a0a
+   * - tree_3
+     - trial on clean_2's placement: tree buffers sized for their loads
+       after the raise, a leaf buffer for a far trunk register; judged
+       at global route, kept
+     - -14.7 (flow SDC, global route)
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not measured
+     - 2026-12-21, 7880329 (run before the commit, same hook text)
+   * - eco_4
+     - trial: repair round with the wire-slew split on tree_1's swap;
+       sign-off timing group only, not kept
+     - -1.4 (one reset path)
+     - -1.4
+     - +4.4
+     - 0
+     - 0 router markers
+     - not measured
+     - 2026-12-21, cdf46b6
+   * - eco_5
+     - trial: the split with its slack guard and a 10 ps setup margin;
+       sign-off timing group only
+     - +2.1
+     - 0
+     - +4.4
+     - 0
+     - 0 router markers
+     - not measured
+     - 2026-12-21, bcc0b44
+   * - clean_3
+     - full ``make signoff`` from an empty build folder (tree_1's flow,
+       the repair round of bcc0b44): SIGNOFF OPEN, open: clocks
+     - +2.1
+     - 0
+     - +4.4
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 6,559
+     - 2026-12-21, 55a5de0 with flow/eco.tcl of bcc0b44
+   * - clean_4
+     - the tree of tree_3 on clean_3's placement, routed, swap and
+       repair round; SIGNOFF FAIL (slack, record); tree change taken out of the flow
+     - -53.1 (23 reset paths)
+     - -549.9
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 6,567
+     - 2026-12-21, f3ec9fd (tree and routing at 7880329, same stage inputs)
 
 2. Records
 ==========
@@ -271,3 +322,9 @@ Each run that decided something has a record of its own, listed below.
        scalar registers' subtrees; a tree is judged on global-route
        parasitics before detailed routing; the repair chain (run eco_3)
        meets setup and hold, routed in the database itself
+   * - ``clean_4.rst``
+     - Tree buffers sized for the load that the raise gives them and a
+       leaf buffer for a far trunk register clear the clock-pin slew;
+       the repair round splits routed nets whose slew comes from the
+       wire; the chain rebuilt from an empty folder (run clean_3) and
+       with the new tree (run clean_4)

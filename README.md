@@ -8,9 +8,9 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 at 850 MHz with an L-shaped outline, instanced eight
 times on the die.
 
-![Routed layout](runs/tree_1.png)
+![Routed layout](runs/clean_3.png)
 
-The routed layout of run `tree_1` is shown above (signal layers M2 to M7
+The routed layout of run `clean_3` is shown above (signal layers M2 to M7
 of the final GDS, `make route-picture`): the SRAM banks stand in the two
 arms and the corner square, and the notch (top right), which holds the
 stream buffer block, is empty. `runs/place_pass3.png` shows the units'
@@ -18,85 +18,92 @@ placement.
 
 ## Status
 
-The design is **not signed off**. The final database is run `eco_3`: the
-repair chain (threshold-voltage swap, then a repair round routed in the
-database) on the routed database of run `tree_1`, whose flow is that of
-commit `46b713f` (clock nets without the double-spacing rule, registers
-on trunk nets moved to leaf nets, scan inputs buffered before the tree).
-`make signoff FINAL_VARIANT=eco` builds that chain; in run eco_3 its two
-steps were run by hand with the parasitics of tree_1's own sign-off
-rather than the chain's timing-only run, and the chain target itself
-has not been run end to end. The sign-off of the eco_3 database, with
-every miss listed in `signoff/pending` as it stands here, gave
-**SIGNOFF OPEN** (27 checks passed; open: clocks, electrical; lock and record passed; run `eco_3`, second sign-off). Setup and hold are met at every corner in both
-modes. The table below gives run eco_3's figures beside those of run
-`clean_2`, the full `make signoff` from an empty build folder on commit
-`24ca8df` that the committed flow of that commit rebuilt (its record is
-`runs/clean_2.rst`); `runs/tree_1.rst` records the new tree, the route,
-both sign-offs and the repair chain.
+The design is **not signed off**: sign-off gives **SIGNOFF OPEN** with
+one open item, one clock pin 0.7 ps over the clock slew limit at TT, and
+the project's own targets miss in five places (TARGETS 10 of 17): the
+placed-cell count and the tree's insertion, core skew, flop spread and
+SRAM lead. The
+final database is that of run `clean_3`: a full `make signoff` from an
+empty build folder (a clone of commit `55a5de0`, with the repair-round
+script `flow/eco.tcl` of commit `bcc0b44` put in before its repair round
+ran), 3 h 51 min at 8 threads (12 in detailed routing). `make signoff`
+builds the whole chain: synthesis to routing, a timing-only sign-off of
+the routed database, the threshold-voltage swap on its parasitics, the
+repair round routed in the database itself, then the full sign-off in
+both modes and the project's own checks. Its sign-off: 27 groups passed,
+open: clocks; the lock check is not applicable in a clone outside the
+project's folder (`signoff run --only lock` in the project's folder
+passed on the committed limits). Setup, hold, slew and capacitance are
+met at every corner in both modes. The commits after `bcc0b44` change
+the repair round only where it resizes a cell (it may now move, commit
+`f3ec9fd`); run clean_3's round resized one buffer, whose place was legal,
+and the committed flow was not run end to end again after that commit.
+`runs/clean_4.rst` records both runs and the trials before them.
 
-What changed against the earlier final database (run `clean_2`): a
-global route of clean_2's tree database showed that the scalar
-registers' gated subtrees, 96 nets about 70 um long under the tree
-builder's double-spacing rule, took routes three to five times their
-extent and came 65 to 89 ps late at SS; the tree step's placement
-estimate could not see that. Without the rule the flop spread after
-routing fell from 70.4 to 32.2 ps at SS and the insertion from 390.2 to
-352.6 ps, and detailed routing took 42 min instead of 3 h 0 min. The
-global-route stage now writes its parasitics, and `scripts/clock_report.sh
---odb .../5_1_grt.odb` judges a tree before detailed routing.
+Run `clean_4` tried a tree change (tree buffers sized for the load that
+the balance's raise gives them, a leaf buffer of its own for a register
+far from any leaf) on clean_3's placement. It cleared the clock-pin slew
+and narrowed the flop spread at TT and FF, but its repair round then
+missed setup by 53.1 ps at SS on 23 reset paths into the scalar register
+file (sign-off: SIGNOFF FAIL, failed slack and the record of figures,
+every other group passed), so the change is not in the flow (commit
+`270d830` takes it out); its figures stand in the right-hand column.
 
-| Target | Limit | Final database: run `eco_3` | Full `make signoff` from an empty build folder: run `clean_2` |
+| Target | Limit | Final database: run `clean_3` | Trial: run `clean_4` (tree change, not in the flow) |
 |---|---|---|---|
 | Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
 | Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles (bench `branches`) | 6 cycles (bench `branches`) |
-| Setup, all modes and corners | slack >= 0 | +4.5 ps (SS, `func`) | **-13.5 ps at SS in mode `func`** (8 of 15,095 endpoints, TNS -47.3 ps, `rst` into the scalar register file); met at TT, FF and in `shift` |
-| Hold, all modes and corners | slack >= 0 | +4.3 ps (FF) | **-3.2 ps at FF** in both modes (one endpoint, from input `cmd_in_data[32]`) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | **9 pins over 320 ps at FF (worst 327.1 ps)**; SS, TT, capacitance and port buffers pass | **27 pins over 320 ps at SS, 25 at TT, 28 at FF** (worst 381 ps, FF); **scan_in[6] and [7] unbuffered** |
-| Clock pins (sign-off) | slew at TT at most 60 ps; port registers within 5% of the period of the mean | **1 pin over (60.7 ps)**; port registers pass | **6 pins over (125 ps); 34 port registers over at SS (64.7 ps), 2 at TT and FF** |
-| DRC, LVS, routing, antenna | clean | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules |
-| Static IR drop | at most 3% per rail | 1.55% VDD, 1.57% VSS, 90 feed points a rail on M9 | 1.56% VDD, 1.57% VSS, 90 feed points a rail on M9 |
-| Power at 850 MHz, workload | figure only | 61.1 mW (estimate: SRAM power is the 3 mW a macro stated) | 61.1 mW (estimate: SRAM power is the 3 mW a macro stated) |
-| Placed standard cells | about 47,000 (own band +/- 10%) | **51,990** after the tree and repairs (taps and fill aside) (clock report) | **53,771** after the tree and repairs (taps and fill aside) (clock report) |
-| Utilization over the L | at most 70% placed | 55.5% (clock report) | 55.8% (clock report) |
-| Core clock insertion delay | at most 350 ps | **352.6 ps SS**, 263.2 TT, 214.9 FF (clock report) | **390.2 ps SS**, 298.8 TT, 250.6 FF (clock report) |
-| Core skew, flops and SRAM clock pins | at most 80 ps | **88.7 ps SS**, 62.9 TT, 51.4 FF (clock report) | **129.2 ps SS, 102.9 TT, 92.8 FF** (clock report) |
-| Flops within 15 ps of their mean | at most 15 ps | **32.2 SS, 27.8 TT, 27.7 FF** (clock report) | **70.4 SS, 62.4 TT, 61.3 FF** (clock report) |
-| SRAM clock lead over the flops' mean | 20 to 40 ps | **49.7 ps SS**, 30.8 TT, 20.5 FF (clock report) | **52.8 ps SS**, 34.7 TT, 24.8 FF (clock report) |
-| Hold buffers | under 10% of cell area | 5.69% (clock report) | 7.33% (clock report) |
-| SLVT share | at most 32% of cells | 19.6% (clock report) | 16.3% (clock report) |
-| Scan shift through all nine chains | every chain intact | 9 chains, 862 shift cycles, pass (scan-sim) | 9 chains, 862 shift cycles, pass (scan-sim) |
+| Setup, all modes and corners | slack >= 0 | +2.1 ps (SS, `func`) | **-53.1 ps at SS** in mode `func` (23 of 15,095 endpoints, `rst` into the scalar register file); met at TT (+68.8 ps) and FF |
+| Hold, all modes and corners | slack >= 0 | +4.4 ps (FF) | +5.0 ps (FF) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 281.6 ps at SS, 279.1 at FF) | pass (worst slew 286.8 ps at SS, 278.1 at FF) |
+| Clock pins (sign-off) | slew at TT at most 60 ps; port registers within 5% of the period of the mean | **1 pin over (60.7 ps, u_broadcast1/bcast_valid)**; port registers pass | pass (no clock pin over 60 ps at TT); port registers pass |
+| DRC, LVS, routing, antenna | clean | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | DRC deck clean on the 140 of 700 windows it ran; LVS and routing clean |
+| Static IR drop | at most 3% per rail | 1.55% VDD, 1.57% VSS, 90 feed points a rail on M9 | 1.55% VDD, 1.57% VSS |
+| Power at 850 MHz, workload | figure only | 61.1 mW (estimate: SRAM power is the 3 mW a macro stated) | 61.1 mW (estimate) |
+| Placed standard cells | about 47,000 (own band +/- 10%) | **51,996** after the tree and repairs (taps and fill aside) (clock report) | **52,094** (clock report) |
+| Utilization over the L | at most 70% placed | 55.5% (clock report) | 55.5% (clock report) |
+| Core clock insertion delay | at most 350 ps | **352.8 ps SS**, 263.3 TT, 215.0 FF (clock report) | 345.8 ps SS, 251.2 TT, 207.2 FF (clock report) |
+| Core skew, flops and SRAM clock pins | at most 80 ps | **91.6 ps SS**, 65.8 TT, 54.2 FF (clock report) | **92.8 ps SS**, 56.9 TT, 47.4 FF (clock report) |
+| Flops within 15 ps of their mean | at most 15 ps | **32.2 SS, 27.8 TT, 27.7 FF** (clock report) | **28.9 SS, 17.6 TT, 20.8 FF** (clock report) |
+| SRAM clock lead over the flops' mean | 20 to 40 ps | **51.2 ps SS**, 32.3 TT, 21.9 FF (clock report) | **53.1 ps SS**, 33.0 TT, 21.8 FF (clock report) |
+| Hold buffers | under 10% of cell area | 5.69% (clock report) | 5.79% (clock report) |
+| SLVT share | at most 32% of cells | 19.6% (clock report) | 19.1% (clock report) |
+| Scan shift through all nine chains | every chain intact | 9 chains, 862 shift cycles, pass (scan-sim) | **not run**: the chain report of the placement stage was not copied into the clone with the placement databases, and the script failed on it |
 | Four-state run, control outputs after reset | none unknown | pass (four-state) | pass (four-state) |
 | Frozen pins and outline | equal to `doc/kmc_pins.csv` | 720 pins, pass (pin-check) | 720 pins, pass (pin-check) |
 | Bench coverage | 90% of lines and branches | 100% (523 lines), 100% (253 branches) | 100% (523 lines), 100% (253 branches) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) | 28 of 30, 20 of 20 |
 
 Misses are in bold. Every figure on a path through an SRAM rests on its
 typical-only view, so timing and power there are estimates. The clock
 report reads the sign-off run's own extraction, one SPEF a corner.
+`runs/signoff.csv` holds the figures of run eco_3 (the repair chain by
+hand on tree_1's database); run clean_3's main figures lie within 2% of
+them, and its record check passed.
 
 Closed: specification, interface and review table; RTL at full size with
 `SCALAR_REGS` = 96, now frozen (below); the testbench's seven runs,
 coverage (in CI) and mutants, with the settling time after `rst` and the
 age of shadow copies checked; constraints by mode; the L floorplan,
 placement, scan chains with buffered scan inputs, clock tree, global and
-detailed routing (zero violations), fill and GDS; setup and hold at every
-corner in both modes after the repair chain; a full `make signoff` from
-an empty build folder (run `clean_2`), to its verdict in both modes,
-with the scan, four-state, clock, pin and target scripts, and a check
-that the committed flow rebuilds the same stage databases.
+detailed routing (zero violations), fill and GDS; setup, hold, slew and
+capacitance at every corner in both modes; a full `make signoff` from an
+empty build folder through the repair chain (run `clean_3`), to its
+verdict in both modes, with the scan, four-state, clock, pin and target
+scripts.
 
-Open: the tree's balance (flop spread, core skew and insertion at SS, SRAM
-lead at SS): the gated subtrees that the balance raised once stay up to
-32 ps late, the free leaf groups sit about 20 ps early, and the SRAM lead
-shrinks by 29 ps from SS to FF, more than its 20 ps window. The 9 slews
-at FF, the one clock pin at 60.7 ps and the placed-cell count (290 over
-the band). The chain target (`make signoff FINAL_VARIANT=eco`) has not
-been run end to end from an empty folder, and run eco_3's layout is not
-what the default `make signoff` builds. Hand-off views (`make views`)
-were last written from the route_2 database. The rows on the notch edge
-are removed by a flow hook (`flow/rail_fix.tcl`); the floorplan should
-stop them one rail short.
+Open: the one clock pin at 60.7 ps (run clean_4's leaf buffer cleared
+it). The tree's balance: insertion, core skew and flop spread at SS, the
+flop spread at every corner, and the SRAM lead at SS. The late gated
+subtrees hang 20 gates to a net on one buffer after the balance's raise;
+the free leaf groups sit about 20 ps early; the SRAM lead shrinks by
+29 ps from SS to FF, more than its 20 ps window. The reset distribution
+into the scalar register file is the tightest path (+2.1 ps at SS) and
+cannot take a repair round's extra buffers (run clean_4). The placed-cell
+count (296 over the band). Hand-off views (`make views`) were last
+written from the route_2 database. The rows on the notch edge are
+removed by a flow hook (`flow/rail_fix.tcl`); the floorplan should stop
+them one rail short.
 
 ### RTL freeze
 
@@ -127,9 +134,9 @@ targets:
 | `make flow-check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make cts grt route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Builds what is missing (`FINAL_VARIANT=eco` goes on through the repair chain), runs `signoff run signoff/kmc.toml` (both modes, every group), then `scan-sim`, `four-state`, `clock-report`, `pin-check` and `targets`; fails if any of them failed |
+| `make signoff` | Builds what is missing, through the repair chain (`FINAL_VARIANT=eco`, the default; `FINAL_VARIANT=base` stops at the routed database), runs `signoff run signoff/kmc.toml` (both modes, every group), then `scan-sim`, `four-state`, `clock-report`, `pin-check` and `targets`; fails if any of them failed |
 | `make vt-swap` | Threshold-voltage swap on the routed database, as variant `vt` (no wire changes) |
-| `make eco` | Repair round (slew, setup and hold unless `ECO_STEPS` leaves some out; port buffers named in `ECO_PORT_BUFFERS`), as variant `eco`: the touched nets are routed with every other wire held (`ECO_ROUTE=held`, the default) or in the database itself (`ECO_ROUTE=incremental`, which the chain uses) |
+| `make eco` | Repair round (slew, with routed nets split where the wire sets the slew; setup and hold; unless `ECO_STEPS` leaves some out; port buffers named in `ECO_PORT_BUFFERS`), as variant `eco`: the touched nets are routed with every other wire held (`ECO_ROUTE=held`, the default) or in the database itself (`ECO_ROUTE=incremental`, which the chain uses) |
 | `make pin-table pin-check pin-check-faults` | Frozen pin table: write, compare, and fail on a moved pin |
 | `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make scan-sim four-state clock-report targets` | The project's own checks |
