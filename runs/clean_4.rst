@@ -1,6 +1,6 @@
-=====================================
+===============================================================================================
 Runs clean_3 and clean_4: the repair chain rebuilt, a heavier tree driver and a wire-slew split
-=====================================
+===============================================================================================
 
 1. What run eco_3 left open
 ===========================
