@@ -140,6 +140,12 @@ TARGETS 10 of 17 (placed cells 51,996; insertion 352.8 / 263.3 / 215.0
 ps; core skew 91.6 / 65.8 / 54.2; flop spread 32.2 / 27.8 / 27.7; SRAM
 lead 51.2 / 32.3 / 21.9; hold buffers 5.69%; SLVT 19.6%).
 
+The repair round was run once more on clean_3's swapped database with the
+script of commit ``f3ec9fd`` (resized cells free in the legalization),
+same command, 8 threads: it wrote the same database, byte for byte
+(``6_final.odb`` checksum ``9e61727b290f817d8ef9`` in both), so the
+committed flow gives clean_3's final database.
+
 5. Run clean_4: the new tree, routed and repaired
 =================================================
 

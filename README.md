@@ -36,8 +36,10 @@ project's folder (`signoff run --only lock` in the project's folder
 passed on the committed limits). Setup, hold, slew and capacitance are
 met at every corner in both modes. The commits after `bcc0b44` change
 the repair round only where it resizes a cell (it may now move, commit
-`f3ec9fd`); run clean_3's round resized one buffer, whose place was legal,
-and the committed flow was not run end to end again after that commit.
+`f3ec9fd`): the round run again on clean_3's swapped database with the
+committed script wrote the same database, byte for byte (checksum
+`9e61727b290f817d8ef9`), so the committed flow builds run clean_3's final
+database; the whole chain was not run end to end again.
 `runs/clean_4.rst` records both runs and the trials before them.
 
 Run `clean_4` tried a tree change (tree buffers sized for the load that
