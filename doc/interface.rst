@@ -124,10 +124,12 @@ A command is accepted in a cycle in which ``cmd_in_valid`` and
 ``cmd_in_ready`` are both high. ``cmd_in_ready`` is a register output.
 Accepted commands enter a two-entry input buffer and execute in order, one
 at a time. ``cmd_in_ready`` is low while the buffer is full, from the first
-edge at which ``rst`` is sampled high, and in the first cycle after ``rst``
-falls. Because ``rst`` is synchronous and the ready is a register, a
-command transferred at the edge at which ``rst`` is first sampled is
-lost, so the stream controller sends none in that cycle.
+edge at which ``rst`` is sampled high, and in the first two cycles after
+``rst`` falls. Because ``rst`` is synchronous and the ready is a register, a
+command transferred at the edge at which ``rst`` is first sampled is lost,
+so the stream controller sends none in that cycle. The first command after a
+reset can be transferred at the third edge after the last edge at which
+``rst`` is sampled high (edge m+3, section 9).
 
 3.2 Command encoding
 --------------------
@@ -176,8 +178,8 @@ The write pointer advances from half 0 to half 1 of the same word, and from
 half 1 to half 0 of the next word, wrapping from 2047 to 0. A UCODE_DATA
 command waits while the previous half is still waiting to be written.
 
-The register file has 96 entries (KMC Specification, section 6). A
-register index of 96 or more reads as 0, and a write to it is lost.
+The register file has 80 entries (KMC Specification, section 6). A
+register index of 80 or more reads as 0, and a write to it is lost.
 
 3.3 Status records
 ------------------
@@ -205,7 +207,9 @@ A HALT record is queued in the cycle after the HALT word issues. A HALT word
 is held at issue while the queue is full. The two records of a read are
 queued in consecutive cycles, or with a gap of one cycle when a HALT record
 is queued between them. Records leave in the order in which they were
-queued.
+queued. A READ header taken at the edge at which ``rst`` is first sampled
+is not followed by its data record. ``cmd_out_data`` is defined only while
+``cmd_out_valid`` is high.
 
 4. Instruction broadcast
 ========================
@@ -216,8 +220,11 @@ queued.
 In each cycle both copies present one instruction: six 40-bit slots, the
 32-bit immediate and ``bcastN_valid``. A cycle with valid low is an invalid
 cycle, in which the clusters do nothing. In an invalid cycle the slot and
-immediate bits keep the value of the last valid word, and are zero after
-reset. Every issued word appears in exactly one valid cycle.
+immediate bits keep the value of the last valid word. In a core reset
+(section 9) both valids are low from edge k, the slot and immediate bits
+may change in cycles k and k+1, and they are zero from edge k+2 until the
+first valid word after the reset. No stream access or compare is broadcast
+after edge k. Every issued word appears in exactly one valid cycle.
 
 A masked slot is broadcast as 40 zero bits. The immediate of a word is the
 value of its register ``a`` before the word's own scalar write.
@@ -275,6 +282,11 @@ queued like any other, except that a result at the pins while a LAUNCH
 executes may be kept or discarded. The stream controller therefore sends
 no result between the last branch of one kernel and the first broadcast of
 the next.
+
+A result at the pins at edges k to m+2 of a core reset (section 9) does not
+survive it. One at edge k or k+1 may still be taken by a branch of the
+stopped kernel, and one at edges k+2 to m+2 is dropped, although ``rst``
+has already fallen at the last two of those edges.
 
 7. Register ring
 ================
@@ -355,7 +367,7 @@ The ring addresses are listed below.
 
 The status word holds the address of the last HALT word (bits 10:0), the
 running flag (bit 16), the condition overflow flag (bit 17) and, from the
-ring side, the core reset (bit 31, ``rst`` high). Writes to read-only
+ring side, the core reset (bit 31, section 9). Writes to read-only
 addresses are answered and ignored.
 
 7.4 Crossing to the core
@@ -412,16 +424,55 @@ listed below.
 Each reset acts on its own clock domain only, and the other domain keeps
 running.
 
-While ``rst`` is high, the core is idle: ``cmd_in_ready``, ``cmd_out_valid``
-and both ``bcastN_valid`` are low, broadcast bits are zero, the status queue
-and command buffer are empty, the scalar registers are zero, and the
-counters and flags are cleared. The microcode store keeps its contents. The
-ring node keeps forwarding packets. A ring write that reaches the core
-while ``rst`` is high is lost, but still answered. Ring reads return the
-last shadow values, with bit 31 of the status word set. The data held for a
-copy is not reset. After ``rst`` falls, no new copy starts until the
-synchronized acknowledge is low and four ring cycles have passed, so a
-shadow never takes bits of two copies.
+In a core reset, ``rst`` is sampled high at the ``clk`` edges k to m, and
+low at edge k-1 and at edge m+1. One edge of ``rst`` (m = k) gives a
+complete reset. The core registers ``rst`` twice before the units take it
+(KMC Specification, section 8.2), so the ports change at the edges listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - At the ports
+   * - k
+     - ``cmd_in_ready``, ``cmd_out_valid``, ``bcast0_valid`` and
+       ``bcast1_valid`` go low. The command buffer and the status queue are
+       emptied and stay empty through edge m+2, so a command transferred at
+       this edge is lost and no record is queued. A staged microcode half
+       that is not written by this edge is lost.
+   * - k+1
+     - The units still run the stopped kernel with the valids low. The
+       broadcast bits may change, and a HALT word that it issues is not
+       reported.
+   * - k+2 to m+2
+     - Every unit holds its reset values: broadcast bits zero, scalar
+       registers zero, counters, flags and condition queue cleared. A
+       condition result at the pins is dropped.
+   * - m+2
+     - ``cmd_in_ready`` rises.
+   * - m+3
+     - A command can be transferred, and it executes on units out of
+       reset. Condition results are taken again.
+
+A command transferred at edge k-1 or earlier may complete its action in
+cycles k and k+1 (for example the write of a microcode half that was
+accepted before edge k) or be cut by the reset at edge k+2. The microcode
+store keeps its contents. From power-up, ``cmd_in_ready``,
+``cmd_out_valid`` and both ``bcastN_valid`` are defined from edge k, and the
+broadcast bits from edge k+2.
+
+The ring node keeps forwarding packets during a core reset. A ring write
+whose synchronized request rises in the core during a core reset, up to edge
+m+1, is lost, because the scalar registers are cleared through edge m+2, but
+it is still answered. One whose request rises at edge m+2 or later is
+written. Ring reads return the last shadow values. Bit 31 of the status word
+is set while the ring leaf of the reset tree is high (sampled high at edges
+k+2 to m+2), and it reaches ring reads through a two-stage ``ring_clk``
+synchronizer. The data held for a copy is not reset. From edge m+3, no new
+copy starts until the synchronized acknowledge is low and 48 core cycles
+(more than four ring cycles) have passed, so a shadow never takes bits of
+two copies.
 
 While ``ring_rst`` is high, the ring node drops all bytes, ``ring_out_valid``
 is low, and the shadows are cleared. A ring write that has not yet reached

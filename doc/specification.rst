@@ -29,7 +29,8 @@ Each unit is one module in its own file. The units are listed below.
    * - Unit
      - Function
    * - ``kmc``
-     - Top level, unit wiring, stream status registers beside the pins
+     - Top level, unit wiring, reset tree, stream status registers beside
+       the pins
    * - ``kmc_command``
      - Command buffer and decode, microcode write staging, status queue,
        W1 arbitration
@@ -64,14 +65,14 @@ Each unit is one module in its own file. The units are listed below.
 --------
 
 The depth of the scalar register file moves the cell count most, at about
-270 cells for each entry after synthesis. The first synthesis (Yosys with
-ABC mapping for delay, all three flavours) of the full design with 96
-entries gave 44,081 cells, of which 28,118 are in ``kmc_scalar``, and
-5,289 um2 of standard cells. After placement with scan flops, taps and
-repair buffers it holds 44,813 cells besides 7,390 taps. A depth of 64 would
-give about 35,000 synthesized cells, well short of the planned 47,000, so
-``SCALAR_REGS`` is 96, the largest depth accepted. Clock tree and hold
-buffers bring the placed count close to 47,000.
+270 synthesized cells for each entry. Run clean_3 placed 51,996 cells
+(taps and fill aside) with 96 entries. Scan flops and tree and repair
+buffers give it about 1.18 placed cells for each synthesized cell, so one
+entry costs about 319 placed cells. The placed count at a depth of N entries is then
+51,996 - 319 x (96 - N), which gives 46,892 cells at N = 80 and 47,211 at
+N = 81. ``SCALAR_REGS`` is 80, the depth nearest the planned 47,000
+cells. The flow's synthesis at 80 entries gives 39,699 cells, of which 24,144 are in
+``kmc_scalar``.
 
 3. Pipeline
 ===========
@@ -369,7 +370,7 @@ mask.
 6. Scalar register file
 =======================
 
-The register file has ``SCALAR_REGS`` = 96 entries of 32 bits. The ports are
+The register file has ``SCALAR_REGS`` = 80 entries of 32 bits. The ports are
 listed below.
 
 .. list-table::
@@ -391,8 +392,15 @@ listed below.
 The W0 result is bypassed to ports A and B in the cycle in which it is
 written, so the next word sees it. A W1 write is seen by words that reach D
 from the cycle after it. When W0 and W1 name one register in one cycle, W0
-is written last. Each register has its own clock gate, enabled by a write
-to it or by ``rst``, and every register is cleared by ``rst``.
+is written last. A register number of 80 to 127 reads 0 and is not written.
+
+Each register has its own clock gate, enabled by a write to it or by the
+reset leaf of its group. The registers form eight groups of ten (registers
+10g to 10g+9 in group g), and each group has its own leaf (section 8.2).
+While its leaf is high, a group's gates are open, its copy of the W1 bus is
+forced to zero and a W0 result to the group is masked, so every register of
+the group is written with zero at each reset edge, even when a W0 result is
+pending at that edge.
 
 7. Memories
 ===========
@@ -441,17 +449,98 @@ uncertainty 8 ps in both modes.
 ----------
 
 Resets are synchronous and active high: ``rst`` for ``clk`` and
-``ring_rst`` for ``ring_clk``. A ring write crosses to the core as held
-data with a four-phase request and acknowledge. The core acts only on a
-rising synchronized request while it is out of reset, and its acknowledge
-follows the synchronized request even during ``rst``, so a reset of either
-side can drop a write but never create or repeat one. Core state that the
-ring reads is copied to ring-side shadow registers by the same scheme. The
-data held for a copy is not reset, and after ``rst`` no new copy starts
-until the synchronized acknowledge is low and 48 core cycles (more than
-four ring cycles) have passed. Every single-bit crossing goes through
-``kmc_sync``. What each reset does at the ports is given in the KMC
-Interface, section 9.
+``ring_rst`` for ``ring_clk``. ``rst`` is registered once beside its pin
+in ``reset_first``, and ``reset_first`` drives 18 leaf registers of equal
+depth. Every unit takes its reset from its own leaf, so all units enter and
+leave reset on the same edge, and each leaf has a full cycle to the clock
+gate enables and reset gates of its unit. The registers of the tree, all in
+``kmc``, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Input
+     - Resets
+   * - ``reset_first``
+     - ``rst``
+     - Every leaf, and with ``rst`` the registers of the next table
+   * - ``reset_command``
+     - ``reset_first``
+     - ``kmc_command``
+   * - ``reset_fetch``
+     - ``reset_first``
+     - ``kmc_fetch``
+   * - ``reset_store``
+     - ``reset_first``
+     - ``kmc_ucode_store``
+   * - ``reset_issue``
+     - ``reset_first``
+     - ``kmc_issue``
+   * - ``reset_conditions``
+     - ``reset_first``
+     - ``kmc_conditions``
+   * - ``reset_broadcast0``, ``reset_broadcast1``
+     - ``reset_first``
+     - Broadcast copies ``u_broadcast0`` and ``u_broadcast1``
+   * - ``reset_counters``
+     - ``reset_first``
+     - ``kmc_counters``
+   * - ``reset_ring``
+     - ``reset_first``
+     - Core side of ``kmc_ring``, and bit 31 of the status word through
+       ``kmc_sync``
+   * - ``reset_status``
+     - ``reset_first``
+     - Stream status registers beside the notch pins
+   * - ``reset_scalar[0]`` to ``reset_scalar[7]``
+     - ``reset_first``
+     - Scalar register group g (section 6), and ``reset_scalar[0]`` also
+       the W0 result valid
+
+Each of the 19 registers carries the ``keep`` attribute in its own process,
+because synthesis merges registers of equal input, and the synthesized
+netlist must hold 19 distinct reset flops.
+
+With ``rst`` sampled high at edges k to m, ``reset_first`` is high at edges
+k+1 to m+1 and every leaf at edges k+2 to m+2. The units take their reset
+values at edge k+2 and hold them through edge m+2, so one edge of ``rst``
+gives a complete reset. In cycles k and k+1 the units still run, and the
+registers that the ports see first are therefore also cleared from the pin
+and from ``reset_first``. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cleared by
+     - Effect
+   * - ``cmd_in_ready``
+     - ``rst``, ``reset_first``
+     - Low from edge k, high again from edge m+2
+   * - Command buffer valid bits, status queue count, read-header flag and
+       full flag
+     - ``rst``, ``reset_first``, ``reset_command``
+     - No command is taken and no record is queued from edge k
+   * - ``ucode_write_request``
+     - ``rst``, ``reset_first``
+     - A staged half whose request would rise at edge k or later is not
+       written
+   * - ``bcast0_valid``, ``bcast1_valid``
+     - ``rst``, ``reset_first``, the copy's leaf
+     - Words issued in cycles k and k+1 are not broadcast as valid
+
+A ring write crosses to the core as held data with a four-phase request and
+acknowledge. The core acts only on a rising synchronized request while
+``reset_ring`` is low, and its acknowledge follows the synchronized request
+even during reset, so a reset of either side can drop a write but never
+create or repeat one. Core state that the ring reads is copied to
+ring-side shadow registers by the same scheme. The data held for a copy is
+not reset, and after ``reset_ring`` falls no new copy starts until the
+synchronized acknowledge is low and 48 core cycles (more than four ring
+cycles) have passed. Every single-bit crossing goes through ``kmc_sync``,
+and ``reset_ring`` is the only reset that crosses. What each reset does at
+the ports is given in the KMC Interface, section 9.
 
 8.3 Clock gating
 ----------------
@@ -468,6 +557,11 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
 both clocks at 10 ns). Scan is full. Chains 0 to 7 hold the ``clk`` flops
 and chain 8 the ``ring_clk`` flops, stitched by placement. No chain ends on
 a synchronizer's first stage.
+
+The reset tree is in the chains, so after shift its registers hold pattern
+data and the units can leave reset on different edges. ``rst`` must
+therefore be held high for at least three ``clk`` edges after ``scan_en``
+falls, and the outputs are defined from the third edge.
 
 9. Floorplan
 ============
@@ -581,12 +675,13 @@ valid), which is the cluster array's pin order.
 The grid has M1 and M2 rails, M5 and M6 straps over logic and macros (M5
 lands on the macros' M4 rails), M7 straps of 0.544 um at a 21.6 um pitch,
 and an M8/M9 mesh of 1.6 um straps at 21.6 um, whose M9 straps are the
-block's supply pins. The notch carries no grid. The three row segments
-between the right-arm banks whose top edge is the notch's bottom edge
-would have their VSS rail on that edge, where the grid has none, so the
-flow removes them with their fill and end cells before the final
-database is written (``flow/rail_fix.tcl``). Signals route on M2 to
-M7.
+block's supply pins. The notch carries no grid. The die is the L polygon
+itself and the core polygon stands 0.54 um inside it on every edge, the
+notch edges too, so the right arm's top rows end two rows below the
+notch edge and no rail lies on it. The flow keeps a step that removes any
+row whose top edge is the notch edge, with its fill and end cells
+(``flow/rail_fix.tcl``), until a routed and filled run shows both supply
+nets connected without it. Signals route on M2 to M7.
 
 9.5 Freeze
 ----------
@@ -607,8 +702,10 @@ block. The frozen outline is listed below.
        99.900 to 199.800 um (174.528 x 99.900 um)
    * - L area
      - 52,306 um2
+   * - Die
+     - The L polygon, with the notch blocked on every layer
    * - Core
-     - Inset 0.54 um from the die edge on every side
+     - Inset 0.54 um from the die edge on every side, the notch edges too
    * - Supply pins
      - VDD and VSS on the M9 straps, 1.6 um wide at a 21.6 um pitch
 
@@ -642,14 +739,50 @@ on the typical-only SRAM view) are listed below. A period is 1,176 ps, and
    * - Scalar read with bypass, ALU, into the write and issue registers
      - 1,141 ps
 
-Hold at the SRAM inputs binds, because each of the 2,208 macro input pins
-needs about 58 ps. The SRAM clock pins therefore lead the flops' mean
-arrival by 20 to 40 ps at every corner, which gives the read path that time
-as well, and the flops stay within 15 ps of their mean. The core domain
-then spans at most 55 ps against the 80 ps limit. The core clock insertion
-delay is at most 350 ps at every corner, with the tree on M5 and M6 and
-LVT clock buffers. SLVT cells are at most 32% of standard cells, and hold
-buffers under 10% of standard-cell area.
+The core skew runs from the latest flop to the earliest SRAM clock pin,
+so at each corner it is the sum of three terms: the SRAM lead (the flops'
+mean arrival less the SRAM pins' mean), the late flop spread (the latest
+flop less the flops' mean) and the SRAM spread (the SRAM pins' mean less
+the earliest pin). The lead is set from the two sides of the SRAM paths.
+The far bank read has more than 600 ps of setup slack at SS, so the read
+path needs no lead. Hold at the 2,208 macro input pins needs about 58 ps,
+and a lead gives each pin that time less its share of hold buffers. In
+run clean_3, with a lead of 21.9 ps at FF, 57 pins had less than 24 ps of
+hold slack, so a lead about 14 ps smaller at FF costs on the order of a
+hundred hold buffers, well inside the 10% share. A lead made of cells
+scales with insertion from corner to corner (about 215/353 from SS to FF),
+so the budget holds the lead between 0 and 35 ps at every corner rather
+than in one narrow window. The split at sign-off is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Limit at SS, TT and FF
+     - Reason
+   * - SRAM lead
+     - 0 to 35 ps
+     - No SRAM pin is clocked after the flops' mean, so hold at its inputs
+       never rests on hold buffers alone
+   * - Late flop spread
+     - At most 30 ps
+     - Measured 28 to 32 ps in runs clean_3 and clean_4
+   * - SRAM spread
+     - At most 12 ps
+     - Measured 5 to 11 ps in runs clean_3 and clean_4
+   * - Core skew (sum)
+     - At most 77 ps
+     - Under the 80 ps limit
+
+Skew at SS rose by 11.9 and 13.2 ps from global route to sign-off in the
+two measured pairs (runs tree_1 to clean_3 and tree_3 to clean_4), mostly
+in the SRAM lead, so a tree is accepted at global route at about 64 ps of
+skew at SS, 70 ps at TT and FF, and 330 ps of insertion. The tree's
+balance aims the SRAM groups 17 ps ahead of the flops' mean on the
+placement estimate at SS, which lands near 28 ps at sign-off. The core
+clock insertion delay is at most 350 ps at every corner, with the tree on
+M5 and M6 and LVT clock buffers. SLVT cells are at most 32% of standard
+cells, and hold buffers under 10% of standard-cell area.
 
 Static drop is at most 3% on each rail at the workload's power. Every SRAM
 is charged 3 mW, a bound on every bank arrangement, since at most three
@@ -707,8 +840,9 @@ both are kept as known survivors for the reasons in the table below.
      - Reason it survives
    * - ``!rst`` stuck at 0 in ``copy_start`` (``kmc_ring``)
      - Equivalent at the specified clocks. The settling count is loaded
-       with 48 in the first cycle of rst, so the mutant acts only in that
-       cycle, where it reloads the held copy index and data. The request
+       with 48 in the first cycle of the ring's reset leaf (``reset_ring``),
+       so the mutant acts only in that cycle, where it reloads the held
+       copy index and data. The request
        is cleared on the same edge, so no copy is requested, and the next
        copy reloads the data before its request rises. Seeing the
        difference would take about 47 core cycles inside one ring cycle.

@@ -53,7 +53,7 @@ import json, sys
 for name in json.load(open(sys.argv[1]))["files"]:
     print(sys.argv[2] + "/" + name)' "$ROOT/design.json" "$ROOT")
 
-yosys -q -l elaborate.log -m slang -p "
+yosys -q -l elaborate.log -p "
   read_verilog -lib icg_model.v fakeram_256x128.v
   read_slang --top kmc ${SOURCES[*]}
   hierarchy -top kmc
@@ -66,6 +66,11 @@ yosys -q -l elaborate.log -m slang -p "
 
 iverilog -g2012 -s four_state_tb -o four_state.vvp \
   "$ROOT/tests/cases/four_state_tb.sv" kmc_elaborated.v icg_model.v fakeram_256x128.v
-vvp -n four_state.vvp "${PLUSARGS[@]}" | tee simulation.log
 
-grep -q "^FOUR-STATE PASS" simulation.log
+# One edge of rst is a complete reset, and three edges cover scan exit.
+: > simulation.log
+for cycles in 1 3; do
+  vvp -n four_state.vvp +reset_cycles=$cycles "${PLUSARGS[@]}" | tee -a simulation.log
+done
+
+test "$(grep -c "^FOUR-STATE PASS" simulation.log)" -eq 2

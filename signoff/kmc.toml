@@ -304,11 +304,10 @@ from   = ["u_ring.u_copy_sync.q"]
 reason = "shadow copy acknowledge, the synchronized request sent back to the core"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst"]
+scheme = "synchroniser"
+from   = ["reset_ring"]
 to     = ["u_ring.u_reset_sync.stage1"]
-modes  = ["func"]
-reason = "core reset, synchronized into the ring domain for bit 31 of the status word"
+reason = "core reset as the ring leaf of the reset tree, a clk register, synchronized into the ring domain for bit 31 of the status word"
 
 [[crossing]]
 scheme = "qualified"

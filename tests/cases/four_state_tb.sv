@@ -6,14 +6,13 @@
 
 module four_state_tb;
 
-  localparam real CLK_HALF      = 0.588;
-  localparam real RING_HALF     = 5.0;
-  localparam int  RESET_CYCLES  = 40;
-  localparam int  IDLE_CYCLES   = 64;
+  localparam real CLK_HALF    = 0.588;
+  localparam real RING_HALF   = 5.0;
+  localparam int  IDLE_CYCLES = 64;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
-  logic         rst = 1'b1;
+  logic         rst = 1'b0;
   logic         ring_rst = 1'b1;
 
   logic         cmd_in_ready;
@@ -67,18 +66,33 @@ module four_state_tb;
   // Checked outputs
   // --------------------------------------------------------------------------
 
-  wire [548:0] outputs = {cmd_in_ready, cmd_out_valid, bcast0_valid, bcast1_valid,
-                          ring_out_valid, bcast0_slot, bcast0_imm, bcast1_slot,
-                          bcast1_imm};
+  // Icarus 13 reports a concatenation of a net and a variable as unknown
+  // even when every bit is known, so each check uses one of these nets.
+  wire [4:0]   controls = {cmd_in_ready, cmd_out_valid, bcast0_valid, bcast1_valid, ring_out_valid};
+  wire [3:0]   valids   = {cmd_out_valid, bcast0_valid, bcast1_valid, ring_out_valid};
+  wire [543:0] bits     = {bcast0_slot, bcast0_imm, bcast1_slot, bcast1_imm};
 
+  int reset_cycles;
   int errors = 0;
 
-  task automatic check(input string phase, input bit zero);
-    if ($isunknown(outputs) || (zero && outputs !== '0)) begin
+  // Edge 1 is the first edge at which rst is sampled high, and rst is high
+  // at edges 1 to reset_cycles. The valids and ready are low from edge 1,
+  // the ready rises two edges after the last one, and the broadcast bits
+  // are zero from edge 3.
+  task automatic check(input int edge_number);
+    logic expect_ready;
+    logic wrong;
+
+    expect_ready = (edge_number >= reset_cycles + 2);
+    wrong = $isunknown(controls) || (valids !== 4'b0000) || (cmd_in_ready !== expect_ready);
+    if (edge_number >= 3)
+      wrong = wrong || $isunknown(bits) || (bits !== '0);
+
+    if (wrong) begin
       errors++;
       if (errors <= 10)
-        $display("%s at %0.3f ns: cmd_in_ready %b cmd_out_valid %b bcast_valid %b%b ring_out_valid %b bcast0_imm %h bcast1_imm %h%s",
-                 phase, $realtime, cmd_in_ready, cmd_out_valid, bcast0_valid, bcast1_valid,
+        $display("edge %0d: cmd_in_ready %b cmd_out_valid %b bcast_valid %b%b ring_out_valid %b bcast0_imm %h bcast1_imm %h%s",
+                 edge_number, cmd_in_ready, cmd_out_valid, bcast0_valid, bcast1_valid,
                  ring_out_valid, bcast0_imm, bcast1_imm,
                  $isunknown({bcast0_slot, bcast1_slot}) ? " slots X" : "");
     end
@@ -89,30 +103,30 @@ module four_state_tb;
   // --------------------------------------------------------------------------
 
   initial begin
-    // +no_reset leaves both resets low to show that the check fails
-    if ($test$plusargs("no_reset")) begin
-      rst = 1'b0;
-      ring_rst = 1'b0;
-    end
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles))
+      reset_cycles = 1;
 
-    // Both resets cover at least four ring_clk edges
-    repeat (RESET_CYCLES) @(posedge clk);
-    for (int cycle = 0; cycle < 8; cycle++) begin
-      @(negedge clk);
-      check("in reset", !$test$plusargs("no_reset"));
-    end
-
-    @(negedge clk) rst = 1'b0;
+    // The ring is reset alone first, so that ring_out_valid is defined
+    // from edge 1 of the core reset.
+    repeat (2) @(posedge ring_clk);
     @(negedge ring_clk) ring_rst = 1'b0;
-    for (int cycle = 0; cycle < IDLE_CYCLES; cycle++) begin
+
+    // +no_reset leaves rst low to show that the check fails
+    @(negedge clk);
+    if (!$test$plusargs("no_reset"))
+      rst = 1'b1;
+
+    for (int edge_number = 1; edge_number <= reset_cycles + 2 + IDLE_CYCLES; edge_number++) begin
       @(negedge clk);
-      check("after reset", 1'b0);
+      if (edge_number == reset_cycles)
+        rst = 1'b0;
+      check(edge_number);
     end
 
     if (errors == 0)
-      $display("FOUR-STATE PASS");
+      $display("FOUR-STATE PASS: rst high for %0d cycles", reset_cycles);
     else
-      $display("FOUR-STATE FAIL: %0d samples with X, Z or a nonzero reset value", errors);
+      $display("FOUR-STATE FAIL: rst high for %0d cycles, %0d edges with X, Z or a wrong reset value", reset_cycles, errors);
     $finish;
   end
 
