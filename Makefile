@@ -128,7 +128,7 @@ flow-check:
 
 # Each deliberate fault must make the check fail
 flow-check-faults:
-	@for fault in notch order orient chain layers; do \
+	@for fault in die notch order orient chain layers reset; do \
 	  if $(FLOW_CHECK) --inject $$fault > /dev/null 2>&1; then \
 	    echo "check passed with fault $$fault"; exit 1; \
 	  fi; \

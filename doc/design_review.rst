@@ -133,3 +133,126 @@ Interface, and the run that covers it.
      - The held data is not reset, and after ``rst`` no copy starts until
        the acknowledge is low and 48 core cycles have passed.
      - Bench resets, crossing check
+
+2. Closure changes
+==================
+
+Four changes after RTL freeze were reviewed before they were made: a
+registered reset tree, a register-file depth of 80, the L as a polygon
+die, and a clock tree planned against the floorplan. The cases were worked
+at resets, mode changes and budgets. Each finding is listed below with its
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - With copy 0's reset two stages deep and copy 1's three, a
+       mid-kernel ``rst`` clears one copy an edge before the other, so the
+       two halves of the cluster array see different words for a cycle.
+       The cycle counter and the HALT record queue split the same way.
+     - high
+     - Every leaf of the reset tree is two stages from the pin (KMC
+       Specification, section 8.2).
+     - Bench resets (copies equal in every cycle, one- and two-cycle
+       pulses)
+   * - 17
+     - A ``cmd_in_ready`` that takes the reset late lets a command offered
+       after ``rst`` is first sampled complete its handshake, and the
+       unit's reset then clears it without a sign.
+     - high
+     - The handshake registers take ``rst`` and the first stage, so ready
+       falls at the edge at which ``rst`` is first sampled.
+     - Bench resets (a command offered in every cycle around reset entry)
+   * - 18
+     - Issue runs for two cycles after ``rst`` is first sampled, so valid
+       words with stream accesses and compares would reach clusters that
+       the same ``rst`` has already reset.
+     - high
+     - Both ``bcastN_valid`` are cleared from the pin and the first stage.
+       The data bits are unspecified for those two cycles.
+     - Bench resets, four-state run
+   * - 19
+     - A tree accepted at 70 ps of skew at global route lands over 80 ps at
+       sign-off, since skew rose by 12 to 13 ps between the two in the
+       measured pairs.
+     - high
+     - Accept about 64 ps at SS and 70 ps at TT and FF at global route
+       (KMC Specification, section 10).
+     - Clock report at global route and at sign-off
+   * - 20
+     - The skew split leaves out the SRAM pins' own spread, and one lead
+       window cannot hold at every corner, because a lead made of cells
+       scales with insertion.
+     - high
+     - Three terms at each corner: lead 0 to 35 ps, late flop spread at
+       most 30 ps, SRAM spread at most 12 ps.
+     - Clock report at SS, TT and FF
+   * - 21
+     - A polygon die still blocks the notch in the abstract, the abstract
+       writer covers the whole bounding box, and the right arm's top rows
+       end on the notch edge unless the core polygon is inset there.
+     - medium
+     - The core polygon is inset 0.54 um at the notch edges too. The
+       abstract is written by a script from the frozen outline.
+     - Floorplan check (die and core polygons), view check, sign-off grid,
+       ir and lvs on the routed run
+   * - 22
+     - The reset and size statements of the documents still give the old
+       latencies and 96 entries.
+     - medium
+     - Every latency is stated in cycles from the edge at which ``rst`` is
+       first sampled (KMC Interface, section 9).
+     - Bench resets, four-state run
+   * - 23
+     - A ring write whose request reaches the core just after ``rst`` falls
+       is answered but lost, because the unit's leaf is still high.
+     - medium
+     - Capture and the settling count use the ring node's leaf, and the
+       interface states the window.
+     - Bench resets (requests around reset exit)
+   * - 24
+     - A microcode half whose write request rises during reset entry may or
+       may not be written.
+     - medium
+     - The request is cleared from the pin and the first stage, as before
+       the change.
+     - Bench resets (fourth data word just before reset)
+   * - 25
+     - Synthesis merges the reset leaves, which have one input, so one flop
+       would drive every unit again.
+     - medium
+     - Each leaf is a kept register of its own. The floorplan check counts
+       the leaves in the placed netlist.
+     - Floorplan check
+   * - 26
+     - After shift the reset registers hold pattern data, so units leave a
+       short ``rst`` on different edges.
+     - low
+     - ``rst`` is held for at least three edges after ``scan_en`` falls
+       (KMC Specification, section 8.4).
+     - Not simulated
+   * - 27
+     - From power-up the broadcast outputs stay unknown for two edges of
+       ``rst``.
+     - low
+     - The interface states that outputs are defined from the third edge.
+     - Four-state run with ``rst`` one and three cycles long
+   * - 28
+     - A REG_READ header taken at the edge at which ``rst`` is first sampled
+       is not followed by its data record.
+     - low
+     - Stated in the KMC Interface, section 3.3.
+     - Bench resets
+   * - 29
+     - At 80 entries the ring case wrote registers that no longer exist.
+     - low
+     - The cases write registers 78 and 79 and the absent 80 and 127 by
+       command, by ring and by W0.
+     - Bench command and ring

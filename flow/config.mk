@@ -66,15 +66,20 @@ export ABC_AREA       = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Bounding box of the L outline, derived in doc/specification.rst. The
-# core stands two rows in from the die, so that rails and straps end
-# inside it.
+# L outline, derived in doc/specification.rst: the bounding box with its
+# top-right quadrant cut out as the notch. The die is the L itself, so the
+# database blocks the notch on every layer and its rows follow the L. The
+# core stands two rows in from every die edge, the notch edges too, so
+# that rails and straps end inside it.
 export KMC_WIDTH  = 349.056
 export KMC_HEIGHT = 199.800
-export DIE_AREA   = 0 0 $(KMC_WIDTH) $(KMC_HEIGHT)
-export CORE_AREA  = 0.540 0.540 348.516 199.260
+export KMC_NOTCH_X = 174.528
+export KMC_NOTCH_Y = 99.900
+export DIE_AREA   = 0 0 $(KMC_WIDTH) 0 $(KMC_WIDTH) $(KMC_NOTCH_Y) \
+                    $(KMC_NOTCH_X) $(KMC_NOTCH_Y) $(KMC_NOTCH_X) $(KMC_HEIGHT) 0 $(KMC_HEIGHT)
+export CORE_AREA  = 0.540 0.540 348.516 0.540 348.516 99.360 \
+                    173.988 99.360 173.988 199.260 0.540 199.260
 
-export FOOTPRINT_TCL       = $(KMC_FLOW)/outline.tcl
 export IO_CONSTRAINTS      = $(KMC_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(KMC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(KMC_FLOW)/macros.tcl
@@ -96,6 +101,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(KMC_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(KMC_FLOW)/reset_place.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,9 @@
 # no supply (PSM-0069). Those rows hold fill and end cells only: this step
 # removes them, any grid rail piece on that edge and the rows, and fails
 # if a logic cell stands in one. Also sourced after a repair round's fill.
+# With the core polygon inset at the notch edges no row ends there and the
+# step removes nothing. It stays until a routed, filled run shows both
+# supplies connected without it.
 
 proc kmc_rail_fix {} {
   set block [ord::get_db_block]

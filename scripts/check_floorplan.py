@@ -26,7 +26,10 @@ COND_HALF_SPAN = 10.0
 SIGNAL_LAYERS = ("M2", "M7")
 GRID_LAYERS = {"M8", "M9"}
 CHAINS = 9
-INJECTIONS = ("notch", "order", "orient", "chain", "layers")
+CORE_INSET = 0.54
+RESET_LEAVES = ("command", "fetch", "store", "issue", "conditions", "broadcast0", "broadcast1",
+                "counters", "ring", "status") + tuple(f"scalar[{group}]" for group in range(8))
+INJECTIONS = ("die", "notch", "order", "orient", "chain", "layers", "reset")
 
 
 class Check:
@@ -99,6 +102,51 @@ def utilization(block, outline):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+def polygon_points(polygon, dbu):
+    points = [(round(p.getX() / dbu, 3), round(p.getY() / dbu, 3)) for p in polygon.getPoints()]
+    points = [p for i, p in enumerate(points) if p != points[i - 1]]
+    corners = []
+    for i, (x, y) in enumerate(points):
+        (xp, yp), (xn, yn) = points[i - 1], points[(i + 1) % len(points)]
+        if (x - xp) * (yn - y) != (y - yp) * (xn - x):
+            corners.append((x, y))
+    return sorted(corners)
+
+
+def l_points(outline, inset):
+    x0, y0 = inset, inset
+    x1, y1 = outline.width - inset, outline.height - inset
+    xn, yn = outline.notch_x - inset, outline.notch_y - inset
+    return sorted((round(x, 3), round(y, 3)) for x, y in
+                  ((x0, y0), (x1, y0), (x1, yn), (xn, yn), (xn, y1), (x0, y1)))
+
+
+def check_die(check, block, outline):
+    die = polygon_points(block.getDieAreaPolygon(), outline.dbu)
+    check.expect(die == l_points(outline, 0.0), f"die: not the L polygon, corners {die[:8]}")
+    core = polygon_points(block.getCoreAreaPolygon(), outline.dbu)
+    check.expect(core == l_points(outline, CORE_INSET), f"core: not the L inset by {CORE_INSET} um, corners {core[:8]}")
+
+
+def reset_registers(block):
+    found = {}
+    for inst in block.getInsts():
+        match = re.fullmatch(r"reset_(\w+(?:\[\d+\])?)\$.*", inst.getName().replace("\\", ""))
+        if match and inst.getMaster().isSequential():
+            found.setdefault(match.group(1), []).append(inst)
+    return found
+
+
+def check_reset_tree(check, block):
+    found = reset_registers(block)
+    check.expect(len(found.get("first", [])) == 1, "reset: no single reset_first register")
+    missing = [leaf for leaf in RESET_LEAVES if len(found.get(leaf, [])) != 1]
+    check.expect(not missing, f"reset: leaves missing or merged: {missing}")
+    if len(found.get("first", [])) == 1:
+        net = found["first"][0].findITerm("QN").getNet() or found["first"][0].findITerm("Q").getNet()
+        check.expect(net is not None, "reset: reset_first drives nothing")
+
 
 def check_notch(check, block, outline):
     tol = 0.001
@@ -355,7 +403,9 @@ def check_scan(check, block, allow_unstitched):
 
 def inject(name, block, outline):
     dbu = outline.dbu
-    if name == "notch":
+    if name == "die":
+        block.setDieArea(odb.Rect(0, 0, int(outline.width * dbu), int(outline.height * dbu)))
+    elif name == "notch":
         inst = next(i for i in block.getInsts() if not is_macro(i) and not is_physical_only(i))
         inst.setLocation(int((outline.notch_x + 20) * dbu), int((outline.notch_y + 20) * dbu))
     elif name == "order":
@@ -381,6 +431,8 @@ def inject(name, block, outline):
         term.connect(flop.findITerm("QN").getNet())
     elif name == "layers":
         return {"MAX_ROUTING_LAYER": "M9"}
+    elif name == "reset":
+        reset_registers(block)["scalar[3]"][0].rename("reset_merged")
     return {}
 
 
@@ -415,6 +467,8 @@ def main():
                  f"utilization: {value:.1f}% placed, at most {PLACED_UTILIZATION_MAX}%")
     print(f"utilization: {value:.1f}% of the L ({outline.width:.3f} x {outline.height:.3f} um box)")
 
+    check_die(check, block, outline)
+    check_reset_tree(check, block)
     check_notch(check, block, outline)
     check_macros(check, block, outline)
     check_pins(check, block, outline)
