@@ -15,11 +15,15 @@
 # tree oscillated. The flops are balanced first and the bank gates after
 # them, since every raise shifts its neighbours.
 
-set ::kmc_sram_lead   40.0
+set ::kmc_sram_lead   17.0
+set ::kmc_sram_step   12.0
 set ::kmc_balance_tol 6.0
 set ::kmc_target_rank 0.75
 set ::kmc_delay_cell  BUFx2_ASAP7_75t_L
 set ::kmc_leaf_sizes  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::kmc_net_sizes   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::kmc_clock_slew  70.0
+set ::kmc_leaf_reach  30.0
 
 proc kmc_slow_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
@@ -106,7 +110,8 @@ proc kmc_groups { block } {
 
 # The builder hangs a few registers on trunk nets, up to 100 um from their
 # driver, where they come early and their clock pins see the trunk's slew.
-# Each such register is moved to the nearest leaf net of its tree.
+# Each such register is moved to the nearest leaf net of its tree, if one
+# is within kmc_leaf_reach (um).
 proc kmc_trunk_sinks { } {
   set block [ord::get_db_block]
   set leaves {}
@@ -143,7 +148,11 @@ proc kmc_trunk_sinks { } {
       lappend trunks [list $tree $registers]
     }
   }
+  set moves {}
+  set far {}
   set moved 0
+  set buffered 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach trunk $trunks {
     lassign $trunk tree registers
     foreach iterm $registers {
@@ -162,14 +171,87 @@ proc kmc_trunk_sinks { } {
           set best_distance $distance
         }
       }
-      if { $best != "" } {
-        $iterm disconnect
-        $iterm connect $best
-        incr moved
+      if { $best != "" && $best_distance <= $::kmc_leaf_reach * $dbu } {
+        lappend moves [list $iterm $best]
+      } else {
+        lappend far [list $iterm $tree $x $y]
       }
     }
   }
-  utl::info FLW 942 "Clock trunks: $moved registers moved to leaf nets."
+
+  # No leaf within reach: in run eco_3 a broadcast register among gated
+  # groups went to a leaf 70 um away, and its clock pin broke the slew
+  # limit. It gets a leaf buffer of its own at the register. The buffers
+  # go in before any pin is moved, since the resizer refuses to work on
+  # parasitics that a moved pin has made stale (EST-0104).
+  foreach entry $far {
+    lassign $entry iterm tree x y
+    incr buffered
+    set inst [$iterm getInst]
+    insert_buffer -buffer_cell [lindex $::kmc_leaf_sizes 0] \
+      -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_trunk_${buffered}_$tree -net_name clknet_trunk_${buffered}_$tree
+  }
+  foreach entry $moves {
+    lassign $entry iterm best
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+  utl::info FLW 942 "Clock trunks: $moved registers moved to leaf nets, $buffered given a leaf buffer."
+}
+
+# Worst slew at SS (ps) over the loads of an instance's output net
+proc kmc_load_slew { inst } {
+  set worst 0.0
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    return $worst
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { $iterm == $output } {
+      continue
+    }
+    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# A raised group hangs on a net nearer the root, so that net's driver takes
+# its load: after the raise, 20 gates and 5 leaf buffers hung on one BUFx8
+# in run eco_3, at 120 ps of slew at their clock pins (SS), and their
+# groups stayed late. Every tree buffer whose loads see more than
+# kmc_clock_slew at SS is moved up a size, a step a round.
+proc kmc_size_drivers { } {
+  global kmc_net_sizes kmc_clock_slew
+  set block [ord::get_db_block]
+  set total 0
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set resized 0
+    foreach inst [$block getInsts] {
+      if { ![regexp {^(clkbuf|delaybuf|clkbalance)_} [$inst getName]] } {
+        continue
+      }
+      set size [lsearch $kmc_net_sizes [[$inst getMaster] getName]]
+      if { $size < 0 || $size == [llength $kmc_net_sizes] - 1 } {
+        continue
+      }
+      if { [kmc_load_slew $inst] > $kmc_clock_slew } {
+        replace_cell [$inst getName] [lindex $kmc_net_sizes [expr {$size + 1}]]
+        incr resized
+      }
+    }
+    estimate_parasitics -placement
+    incr total $resized
+    if { $resized == 0 } {
+      break
+    }
+  }
+  utl::info FLW 943 "Clock tree drivers: $total size steps for slews over $kmc_clock_slew ps at SS."
 }
 
 proc kmc_mean { sinks } {
@@ -186,8 +268,19 @@ proc kmc_mean { sinks } {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# One delay buffer ahead of a group's input pin, at its cell
+proc kmc_delay_ahead { input name } {
+  set inst [$input getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::kmc_delay_cell \
+    -load_pins [list [$inst getName]/[[$input getMTerm] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
 proc kmc_balance { kinds passes } {
-  global kmc_sram_lead kmc_balance_tol kmc_delay_cell kmc_target_rank kmc_leaf_sizes
+  global kmc_sram_lead kmc_sram_step kmc_balance_tol kmc_delay_cell kmc_target_rank kmc_leaf_sizes
   set block [ord::get_db_block]
   set groups [kmc_groups $block]
 
@@ -225,6 +318,7 @@ proc kmc_balance { kinds passes } {
 
     set late {}
     set early {}
+    set far {}
     foreach group $groups mean $means {
       lassign $group input kind sinks
       if { $mean == "" } {
@@ -237,14 +331,20 @@ proc kmc_balance { kinds passes } {
       }
       if { $error > $kmc_balance_tol && $pass == 1 } {
         lappend late $input
+      } elseif { $kind == "sram" && $error < -$kmc_sram_step } {
+        lappend far $input
       } elseif { $error < -$kmc_balance_tol } {
         lappend early $input
       }
     }
 
-    # Bank gates: the SRAM pins' own drivers are resized, since one delay
-    # buffer moves them by more than their window.
+    # Bank gates: a gate early by more than kmc_sram_step gets a delay
+    # buffer ahead of it, and the SRAM pins' own drivers are resized for
+    # the rest, since one delay buffer moves them by more than their window.
     if { $kinds == "sram" } {
+      foreach input $far {
+        kmc_delay_ahead $input clkbalance_sram_[incr counter]
+      }
       set resized 0
       foreach input [concat $late $early] {
         set step [expr {[lsearch $late $input] >= 0 ? 1 : -1}]
@@ -260,8 +360,8 @@ proc kmc_balance { kinds passes } {
         }
       }
       estimate_parasitics -placement
-      utl::info FLW 941 "Clock balance pass $pass: $resized SRAM drivers resized."
-      if { $resized == 0 } {
+      utl::info FLW 941 "Clock balance pass $pass: [llength $far] bank gates delayed, $resized SRAM drivers resized."
+      if { $resized + [llength $far] == 0 } {
         break
       }
       continue
@@ -280,16 +380,13 @@ proc kmc_balance { kinds passes } {
       incr raised
     }
     estimate_parasitics -placement
+    if { $raised > 0 } {
+      kmc_size_drivers
+    }
 
     # Early: one more delay buffer ahead of the driver
     foreach input $early {
-      set inst [$input getInst]
-      lassign [$inst getLocation] x y
-      incr counter
-      insert_buffer -buffer_cell $kmc_delay_cell \
-        -load_pins [list [$inst getName]/[[$input getMTerm] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkbalance_$counter -net_name clkbalance_net_$counter
+      kmc_delay_ahead $input clkbalance_[incr counter]
     }
     estimate_parasitics -placement
     utl::info FLW 941 "Clock balance pass $pass: $raised raised, [llength $early] delayed."

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 kmc_trunk_sinks
 estimate_parasitics -placement
 kmc_balance flops 6
-kmc_balance sram 4
+kmc_balance sram 6
 
 # ----------------------------------------------------------------------------
 # Clock gates sized for their load

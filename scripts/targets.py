@@ -22,8 +22,9 @@ ITEMS = (
     ("utilization of L %", "-"),
     ("core insertion ps", "SS"), ("core insertion ps", "TT"), ("core insertion ps", "FF"),
     ("core skew ps", "SS"), ("core skew ps", "TT"), ("core skew ps", "FF"),
-    ("flop spread ps", "SS"), ("flop spread ps", "TT"), ("flop spread ps", "FF"),
+    ("flop late spread ps", "SS"), ("flop late spread ps", "TT"), ("flop late spread ps", "FF"),
     ("SRAM lead ps", "SS"), ("SRAM lead ps", "TT"), ("SRAM lead ps", "FF"),
+    ("SRAM spread ps", "SS"), ("SRAM spread ps", "TT"), ("SRAM spread ps", "FF"),
     ("hold buffer area %", "-"),
     ("SLVT cells %", "-"),
 )
