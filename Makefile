@@ -29,7 +29,8 @@ FLOW_AT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 FLOW = $(call FLOW_AT,$(FLOW_CORES))
 
 .PHONY: synth floorplan place cts grt route finish eco vt-swap flow-clean-floorplan \
-        flow-clean-place flow-check flow-check-faults signoff views route-picture
+        flow-clean-place flow-check flow-check-faults signoff views view-check view-check-faults \
+        route-picture
 
 # Each stage restarts from the previous stage's saved database.
 synth:
@@ -166,21 +167,26 @@ endif
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run, both modes, then the project's own checks. Every
-# step runs even after a miss, and the target fails if any of them failed.
+# The whole sign-off run, both modes, the hand-off views, then the
+# project's own checks. Every step runs even after a miss, and the target
+# fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: | $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc || status=1; \
-	for check in scan-sim four-state clock-report pin-check targets; do \
+	$(MAKE) --no-print-directory views || { echo "views: FAIL"; status=1; }; \
+	for check in scan-sim four-state clock-report pin-check targets view-check; do \
 	  KMC_VARIANT=$(FINAL_VARIANT) $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
 # Each corner's timing model is written in its own session, so that no
-# view takes another corner's delays.
+# view takes another corner's delays. The LEF abstract is drawn on the
+# frozen L of doc/kmc_pins.csv, because write_abstract_lef covers or
+# copies the notch.
 VIEWS_DIR := $(CURDIR)/build/kmc/views
+VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 views: | $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/kmc.gds
@@ -192,6 +198,46 @@ views: | $(FINAL_RESULTS)/6_final.gds
 	    openroad -exit -no_splash -no_init $(CURDIR)/flow/views.tcl \
 	    > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done
+	openroad -python -exit -no_init $(CURDIR)/scripts/abstract_lef.py -- \
+	  $(FINAL_RESULTS)/6_final.odb $(CURDIR)/doc/kmc_pins.csv $(VIEW_TECH_LEF) \
+	  $(VIEWS_DIR)/kmc.lef > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -3 $(VIEWS_DIR)/abstract.log; exit 1; }
+	grep "^wrote" $(VIEWS_DIR)/abstract.log
+
+# The views against the frozen outline and pins, the GDS boundary and the
+# block's own timing at each corner
+VIEW_CHECK = $(PYTHON_EXE) $(CURDIR)/scripts/check_views.py --table $(CURDIR)/doc/kmc_pins.csv \
+             --flow-home $(FLOW_HOME) --odb $(FINAL_RESULTS)/6_final.odb \
+             --sdc "$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc"
+view-check:
+	$(VIEW_CHECK) $(VIEWS_DIR)
+
+# Each bad view must make the check fail with the reason on the first line
+# of its case file. The cases are derived from the views in VIEWS_DIR.
+VIEW_FAULTS = $(dir $(VIEWS_DIR))view_faults
+VIEW_CASES  = moved_pin:lef notch_obstruction:lef notch_shape:gds \
+              wrong_corner:liberty forged_corner:liberty,timing
+view-check-faults:
+	rm -rf $(VIEW_FAULTS)
+	mkdir -p $(addprefix $(VIEW_FAULTS)/,$(foreach case,$(VIEW_CASES),$(firstword $(subst :, ,$(case)))))
+	sed -f tests/cases/views_moved_pin.sed $(VIEWS_DIR)/kmc.lef > $(VIEW_FAULTS)/moved_pin/kmc.lef
+	sed -f tests/cases/views_notch_obstruction.sed $(VIEWS_DIR)/kmc.lef > $(VIEW_FAULTS)/notch_obstruction/kmc.lef
+	$(PYTHON_EXE) tests/cases/views_notch_shape.py doc/kmc_pins.csv $(VIEW_FAULTS)/notch_shape/kmc.gds
+	sed -f tests/cases/views_wrong_corner.sed $(VIEWS_DIR)/kmc_FF.lib > $(VIEW_FAULTS)/wrong_corner/kmc_SS.lib
+	sed -f tests/cases/views_forged_corner.sed $(VIEWS_DIR)/kmc_FF.lib > $(VIEW_FAULTS)/forged_corner/kmc_SS.lib
+	ln -s $(VIEWS_DIR)/kmc_SS.spef $(VIEW_FAULTS)/forged_corner/kmc_SS.spef
+	@status=0; \
+	for case in $(VIEW_CASES); do \
+	  name=$${case%:*}; log=$(VIEW_FAULTS)/$$name.log; \
+	  reason=$$(sed -n 's/^# fails with: //p' tests/cases/views_$$name.*); \
+	  if $(VIEW_CHECK) $(VIEW_FAULTS)/$$name --only $${case#*:} --corners SS > $$log 2>&1; then \
+	    echo "view check passed with $$name"; status=1; \
+	  elif ! grep -q "^VIEW FAIL .*$$reason" $$log || [ -z "$$reason" ]; then \
+	    echo "view check failed with $$name, but not for '$$reason':"; grep -m2 "VIEW FAIL" $$log; status=1; \
+	  else \
+	    echo "view check failed as expected with $$name: $$(grep -m1 "VIEW FAIL .*$$reason" $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Signal layers of the routed GDS
 ROUTE_PNG ?= runs/clean_3.png

@@ -25,8 +25,9 @@ and listed below.
    * - GDS
      - Layout, with the notch empty on every layer
    * - LEF abstract
-     - Placement and routing at the top level, pins on M4 and M5, supply
-       pins on M9
+     - Placement and routing at the top level: the L as an overlap
+       polygon, obstructions and pins inside the L only, signal pins on M4
+       and M5, supply pins on M9
    * - Liberty, SS, TT and FF
      - Timing model at each corner, each written in a session of its own
    * - Netlist
@@ -72,11 +73,30 @@ register, so the top level has the rest of each period.
 ==================
 
 ``rst`` and ``ring_rst`` are synchronous and active high, each on its own
-clock, and either may be asserted alone. A command transferred at the edge
-at which ``rst`` is first sampled high is lost (KMC Interface, section 3).
-Scan has nine chains: chains 0 to 7 on ``clk`` and chain 8 on
-``ring_clk``. In shift mode ``scan_en`` is 1 and both clocks run at
-100 MHz.
+clock, and either may be asserted alone. ``rst`` is registered beside its
+pin and reaches the units two edges later, so the ports follow the edges
+listed below, with ``rst`` sampled high at edges k to m (KMC Interface,
+section 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - At the ports
+   * - k
+     - ``cmd_in_ready``, ``cmd_out_valid`` and both ``bcastN_valid`` go low.
+       A command transferred at this edge is lost.
+   * - k+2 to m+2
+     - Every unit holds its reset values. Broadcast bits are zero.
+   * - m+2
+     - ``cmd_in_ready`` rises. The first command is transferred at m+3.
+
+One edge of ``rst`` is a complete reset. After power-up the valid and
+ready outputs are defined from the first edge of ``rst`` and every output
+from the third. After scan shift, ``rst`` must be held for at least three
+``clk`` edges after ``scan_en`` falls. Scan has nine chains: chains 0 to 7
+on ``clk`` and chain 8 on ``ring_clk``. In shift mode ``scan_en`` is 1 and
+both clocks run at 100 MHz.
 
 5. Power
 ========

@@ -55,5 +55,4 @@ if { $mode != "func" } {
 write_timing_model -library_name kmc_$corner -cell_name kmc $out/kmc_$corner.lib
 if { $corner == "TT" } {
   write_verilog $out/kmc.v
-  write_abstract_lef -bloat_occupied_layers $out/kmc.lef
 }
