@@ -548,7 +548,11 @@ the ports is given in the KMC Interface, section 9.
 Clock gating uses ``kmc_clock_gate``, an ASAP7 integrated clock gate whose
 test enable is ``scan_en``. The gates are the eight bank gates, one for each
 scalar register, the issue and broadcast groups, the queue head and
-entries, the issue-side mask stack and the write staging. Every gate sits directly on the tree, one level deep.
+entries, the issue-side mask stack and the write staging. Every gate sits
+directly on the tree, one level deep. Before the tree is built, each gate
+of two or more registers is placed at their centroid, so that its subtree
+is as short as a free leaf group's. The bank gates stay beside their
+banks.
 
 8.4 Modes and scan
 ------------------
@@ -778,8 +782,9 @@ Skew at SS rose by 11.9 and 13.2 ps from global route to sign-off in the
 two measured pairs (runs tree_1 to clean_3 and tree_3 to clean_4), mostly
 in the SRAM lead, so a tree is accepted at global route at about 64 ps of
 skew at SS, 70 ps at TT and FF, and 330 ps of insertion. The tree's
-balance aims the SRAM groups 17 ps ahead of the flops' mean on the
-placement estimate at SS, which lands near 28 ps at sign-off. The core
+balance aims the SRAM groups 22 ps ahead of the flops' mean on the
+placement estimate at SS. The lead falls from SS to FF, because the SRAM
+clock paths hold more wire than the flops' paths. The core
 clock insertion delay is at most 350 ps at every corner, with the tree on
 M5 and M6 and LVT clock buffers. SLVT cells are at most 32% of standard
 cells, and hold buffers under 10% of standard-cell area.

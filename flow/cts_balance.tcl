@@ -15,7 +15,7 @@
 # tree oscillated. The flops are balanced first and the bank gates after
 # them, since every raise shifts its neighbours.
 
-set ::kmc_sram_lead   17.0
+set ::kmc_sram_lead   22.0
 set ::kmc_sram_step   12.0
 set ::kmc_balance_tol 6.0
 set ::kmc_target_rank 0.75

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : scan input buffers and clock wire estimate before the tree
+# cts_pre.tcl : scan buffers, clock gates and wire estimate before the tree
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -44,3 +44,52 @@ utl::info FLW 951 "Scan inputs: $buffered port buffers inserted."
 # The platform's clock estimate is 51 ohm/um. The tree is routed on M5
 # and M6, so the builder and the repair that follows use M5 instead.
 set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+
+# Placement leaves a gate near its enable logic, up to 160 um from the
+# registers it clocks, so its subtree starts late and long. Each gate with
+# two or more registers goes to their centroid before the tree is built,
+# and its enable path takes the distance instead. The bank gates, whose
+# loads are SRAM clock pins, stay at the banks.
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![[$sink getMaster] isSequential] } {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    incr count
+  }
+  if { $count < 2 } {
+    continue
+  }
+  set x [expr {$x_sum / $count}]
+  set y [expr {$y_sum / $count}]
+  lassign [$inst getLocation] x0 y0
+  set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+  if { $distance > 5.0 } {
+    $inst setLocation $x $y
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+detailed_placement
+utl::info FLW 952 [format "Clock gates: %d moved beside their registers, the farthest by %.1f um." \
+  $moved $farthest]

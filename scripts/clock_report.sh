@@ -96,16 +96,18 @@ wait
   done
 } > "$REPORT"
 
-# Every session must give its four judged items, with every SPEF name found
+# Every session must give its judged items (four for the cell mix, five a
+# corner), with every SPEF name found
 status=0
 for corner in none $CORNERS; do
+  items=$([ "$corner" = none ] && echo 4 || echo 5)
   if grep -q "STA-1648" "$WORK/session_$corner.log"; then
     echo "CLOCK FAIL: session $corner met names in the SPEF that are not in the database" | tee -a "$REPORT"
     status=1
   fi
   rows=$(grep -cE '  (pass|FAIL)' "$WORK/session_$corner.log")
-  if [ "$rows" -ne 4 ]; then
-    echo "CLOCK FAIL: session $corner gave $rows of 4 items, see $WORK/session_$corner.log" | tee -a "$REPORT"
+  if [ "$rows" -ne "$items" ]; then
+    echo "CLOCK FAIL: session $corner gave $rows of $items items, see $WORK/session_$corner.log" | tee -a "$REPORT"
     status=1
   fi
 done

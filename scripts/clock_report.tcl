@@ -125,7 +125,10 @@ set_propagated_clock [all_clocks]
 if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
   read_spef $::env(CLOCK_SPEF)
 } else {
+  # The flow estimates clock wires on M5, as routed, not at the platform's
+  # 51 ohm/um (flow/cts_pre.tcl).
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
