@@ -65,14 +65,14 @@ Each unit is one module in its own file. The units are listed below.
 --------
 
 The depth of the scalar register file moves the cell count most, at about
-270 synthesized cells for each entry. Run clean_3 placed 51,996 cells
-(taps and fill aside) with 96 entries. Scan flops and tree and repair
-buffers give it about 1.18 placed cells for each synthesized cell, so one
-entry costs about 319 placed cells. The placed count at a depth of N entries is then
-51,996 - 319 x (96 - N), which gives 46,892 cells at N = 80 and 47,211 at
-N = 81. ``SCALAR_REGS`` is 80, the depth nearest the planned 47,000
-cells. The flow's synthesis at 80 entries gives 39,699 cells, of which 24,144 are in
-``kmc_scalar``.
+270 synthesized cells for each entry. Run clean_3 placed 51,996 cells (taps
+and fill aside) with 96 entries. Scan flops and tree and repair buffers
+give it about 1.18 placed cells for each synthesized cell, so one entry
+costs about 319 placed cells. The placed count at a depth of N entries is
+then 51,996 - 319 x (96 - N), which gives 46,892 cells at N = 80 and 47,211
+at N = 81. ``SCALAR_REGS`` is 80, the depth nearest the planned 47,000
+cells. The flow's synthesis at 80 entries gives 39,699 cells, of which
+24,144 are in ``kmc_scalar``.
 
 3. Pipeline
 ===========
@@ -829,7 +829,13 @@ KMC Interface, independently of the RTL. Its runs are listed below.
      - Ring reads and writes under traffic at both clocks
    * - resets
      - Each reset alone in mid-traffic, including after an odd number of
-       ring writes, then an access in the first cycle after it
+       ring writes, then an access in the first cycle after it. Pulses of
+       one and two cycles in mid-kernel with a command offered at every
+       edge from k-2 to m+4, the fourth microcode data word at k-2 and
+       k-1, ring writes whose request rises at m+1 to m+3 and a REG_READ
+       header at k. Both broadcast copies are compared in every cycle. An
+       idle reset after every register is written reads all of them back
+       as zero
 
 11.1 Mutants
 ------------
@@ -847,8 +853,8 @@ both are kept as known survivors for the reasons in the table below.
      - Equivalent at the specified clocks. The settling count is loaded
        with 48 in the first cycle of the ring's reset leaf (``reset_ring``),
        so the mutant acts only in that cycle, where it reloads the held
-       copy index and data. The request
-       is cleared on the same edge, so no copy is requested, and the next
+       copy index and data. The request is cleared on the same edge, so
+       no copy is requested, and the next
        copy reloads the data before its request rises. Seeing the
        difference would take about 47 core cycles inside one ring cycle.
    * - Bit 0 of the reset value of ``mask_modulo`` inverted
