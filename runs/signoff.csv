@@ -1,16 +1,16 @@
 name,figure,value
 kmc,bench_broadcasts_per_cycle,1
 kmc,broadcast_rate_mhz,850.34
-kmc,cell_area_um2,6558.29
+kmc,cell_area_um2,5931.38
 kmc,core_area_um2,69149.8
 kmc,die_area_um2,69741.4
 kmc,excepted_endpoints,812
 kmc,exceptions,6
-kmc,hold_slack_ns,0.004343
+kmc,hold_slack_ns,0.003699
 kmc,max_delays_ns,11.176
 kmc,period_ns,1.176
-kmc,power_mw,61.0569
-kmc,setup_slack_ns,0.004516
-kmc,synth_cells,44064
-kmc,timed_endpoints,31386
-kmc,wire_length_um,709820
+kmc,power_mw,60.9375
+kmc,setup_slack_ns,0.033911
+kmc,synth_cells,39683
+kmc,timed_endpoints,29382
+kmc,wire_length_um,707332
