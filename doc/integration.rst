@@ -42,9 +42,45 @@ and listed below.
 
 The core clock ``clk`` enters on the notch's vertical edge next to the
 inside corner, and its insertion delay inside the block is at most 350 ps,
-to match the cluster array. The top level must balance its own tree to
-that delay. ``ring_clk`` is asynchronous to ``clk``, and every path between
-them is bounded in the block.
+to match the cluster array. The top level balances its own tree to the
+block's latency, listed below from run clean_6 (sign-off's extraction of
+the final database, ``scripts/clock_report.sh``). The full table by sink
+group is ``runs/clean_6_clock_groups.csv``. ``ring_clk`` is asynchronous
+to ``clk``, and every path between them is bounded in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops' mean (ps)
+     - Insertion, latest sink (ps)
+     - Core skew (ps)
+     - SRAM lead (ps)
+     - ``ring_clk`` flops' mean (ps)
+   * - SS
+     - 315.4
+     - 336.0
+     - 50.4
+     - 20.7
+     - 136.9
+   * - TT
+     - 232.1
+     - 249.2
+     - 39.6
+     - 10.6
+     - 102.7
+   * - FF
+     - 184.3
+     - 202.5
+     - 36.6
+     - 5.4
+     - 83.6
+
+Hold buffers take 4.93% of the standard-cell area and SLVT cells are
+17.1% of the cells. The Liberty models' clock-to-output of ``cmd_out_*``
+is up to 46 ps under the block's own timing at SS, because the model
+leaves out the wire from each output buffer to its port, so the top level
+should time those ports with that margin.
 
 The port budgets are fractions of the period of each port's clock, counted
 from the mean clock arrival at the block's registers. They are listed
@@ -101,8 +137,11 @@ both clocks run at 100 MHz.
 5. Power
 ========
 
-The supply pins are the M9 straps of the block's M8/M9 mesh. The block's
+The block draws 60.9 mW at 850 MHz on the workload run (run clean_6, an
+estimate, since each SRAM is charged the 3 mW its view states). The supply
+pins are the M9 straps of the block's M8/M9 mesh. The block's
 static IR drop is judged with feed points on the M9 straps on a 40 um grid,
 which stand for the die's bumps over the block, so the block's 3% covers
 the drop from the bumps to the cells. A die whose bumps are sparser than
-40 um must share out the drop between the levels.
+40 um must share out the drop between the levels. In run clean_6 the
+block's drop was 1.55% on VDD and 1.56% on VSS.

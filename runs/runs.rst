@@ -274,6 +274,36 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 6,567
      - 2026-12-21, f3ec9fd (tree and routing at 7880329, same stage inputs)
+   * - clean_5
+     - reset tree, ``SCALAR_REGS`` = 80, polygon die, tree sizing back;
+       stopped after global route (insertion 362.4 ps at SS)
+     - +6.8 (global route)
+     - 0
+     - not measured
+     - 0
+     - not routed
+     - not measured
+     - 2026-12-22, 683147d
+   * - t5
+     - clean_5's placement, clock gates at their registers' centroid;
+       tree and global route (insertion 342.4 ps, skew 37.4 ps at SS)
+     - +3.2 (global route)
+     - 0
+     - not measured
+     - 0
+     - not routed
+     - not measured
+     - 2026-12-22, 683147d with the gate placement as a trial hook
+   * - clean_6
+     - full chain from an empty build folder, finish mended and resumed;
+       SIGNOFF PASS, own checks: targets 19 of 20, view check FAIL
+     - +33.9
+     - 0
+     - +3.7
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,931
+     - 2026-12-22, 6a5be04 through routing, ca5d3e1 from finish
 
 2. Records
 ==========
@@ -328,3 +358,7 @@ Each run that decided something has a record of its own, listed below.
        the repair round splits routed nets whose slew comes from the
        wire; the chain rebuilt from an empty folder (run clean_3) and
        with the new tree (run clean_4)
+   * - ``clean_6.rst``
+     - Reset tree, register-file depth 80 and polygon die; clock gates
+       placed at their registers before the tree; the chain rebuilt from
+       an empty folder signs off PASS (run clean_6)
