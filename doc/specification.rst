@@ -683,11 +683,11 @@ and an M8/M9 mesh of 1.6 um straps at 21.6 um, whose M9 straps are the
 block's supply pins. The notch carries no grid. The die is the L polygon
 itself and the core polygon stands 0.54 um inside it on every edge, the
 notch edges too, so the right arm's top rows end two rows below the
-notch edge and no rail lies on it. The flow keeps a step that removes any
-row whose top edge is the notch edge, with its fill and end cells
-(``flow/rail_fix.tcl``). In run clean_6 it removed nothing, and both
-supply nets were connected in sign-off's grid, ir and lvs checks, so the
-step is no longer needed. Signals route on M2 to M7.
+notch edge and no rail lies on it. An earlier flow step removed any row
+whose top edge was the notch edge, with its fill and end cells; in run
+clean_6 it removed nothing, and both supply nets were connected in
+sign-off's grid, ir and lvs checks, so the step was taken out. Signals
+route on M2 to M7.
 
 9.5 Freeze
 ----------

@@ -101,7 +101,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(KMC_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL         = $(KMC_FLOW)/reset_place.tcl
+export PRE_RESIZE_TCL         = $(KMC_FLOW)/resize_pre.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------

@@ -316,6 +316,17 @@ proc kmc_balance { kinds passes } {
         $kinds [llength $groups] $target]
     }
 
+    # The banks' own mean, for their spread about it
+    set bank_sum 0.0
+    set bank_count 0
+    foreach group $groups mean $means {
+      if { [lindex $group 1] == "sram" && $mean != "" } {
+        set bank_sum [expr {$bank_sum + $mean}]
+        incr bank_count
+      }
+    }
+    set bank_mean [expr {$bank_count ? $bank_sum / $bank_count : ""}]
+
     set late {}
     set early {}
     set far {}
@@ -331,16 +342,22 @@ proc kmc_balance { kinds passes } {
       }
       if { $error > $kmc_balance_tol && $pass == 1 } {
         lappend late $input
-      } elseif { $kind == "sram" && $error < -$kmc_sram_step } {
+      } elseif { $kind == "sram" && ($error < -$kmc_sram_step ||
+                                     $bank_mean - $mean > $kmc_sram_step / 2.0) } {
         lappend far $input
       } elseif { $error < -$kmc_balance_tol } {
         lappend early $input
       }
     }
 
-    # Bank gates: a gate early by more than kmc_sram_step gets a delay
-    # buffer ahead of it, and the SRAM pins' own drivers are resized for
-    # the rest, since one delay buffer moves them by more than their window.
+    # Bank gates: a gate early by more than kmc_sram_step, or early by
+    # more than half of it against the banks' own mean, gets a delay
+    # buffer ahead of it. The second rule holds the 16 SRAM pins' spread:
+    # in run clean_6 bank 4, nearest the root, stood 11.4 ps before the
+    # banks' mean at the tree step, within the lead's tolerance, and 12.9
+    # ps before it at FF at sign-off. One delay buffer rounds a bank to the
+    # nearer step. The SRAM pins' own drivers are resized for the rest,
+    # since one delay buffer moves them by more than their window.
     if { $kinds == "sram" } {
       foreach input $far {
         kmc_delay_ahead $input clkbalance_sram_[incr counter]

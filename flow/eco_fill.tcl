@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_fill.tcl : fill, supplies and rail fix after a repair round
+# eco_fill.tcl : fill and supplies after a repair round
 # ============================================================================
 
 # Fill comes in every flavor, as in the flow, since the filler beside a
@@ -12,4 +12,3 @@ foreach flavor {L R SL} {
 }
 filler_placement $fill
 global_connect
-source [file join [file dirname [info script]] rail_fix.tcl]

@@ -2,10 +2,11 @@
 # final_pre.tcl : before the final database is written
 # ============================================================================
 
-# Resistance for the M8 and M9 mesh, then the rows on the notch edge,
-# whose fill and end cells would otherwise join no VSS rail.
+# Resistance for the M8 and M9 mesh. The core polygon keeps every row
+# two rows under the notch edge, so no rail lies on it; the step that
+# removed such rows (rail_fix.tcl) removed nothing in run clean_6 and is
+# gone.
 source [file join [file dirname [info script]] layer_rc.tcl]
-source [file join [file dirname [info script]] rail_fix.tcl]
 
 # The polygon die's notch obstructions are reserved by the database, and
 # the final report's deleteRoutingObstructions stops on them (ODB-1111).
