@@ -182,21 +182,32 @@ signoff: | $(FINAL_RESULTS)/6_final.gds
 	exit $$status
 
 # Each corner's timing model is written in its own session, so that no
-# view takes another corner's delays. The LEF abstract is drawn on the
-# frozen L of doc/kmc_pins.csv, because write_abstract_lef covers or
-# copies the notch.
+# view takes another corner's delays, and each mode's constraints in one
+# more at TT, from the files that sign-off names for the mode; their
+# hashes head the written file. The LEF abstract is drawn on the frozen L
+# of doc/kmc_pins.csv, because write_abstract_lef covers or copies the
+# notch.
 VIEWS_DIR := $(CURDIR)/build/kmc/views
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEW_SDC_FILES = constraints/kmc_$(1).sdc constraints/kmc_flow.sdc
 views: | $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/kmc.gds
-	for view in func:SS func:TT func:FF shift:TT; do \
-	  mode=$${view%:*}; corner=$${view#*:}; \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) \
+	for view in model:func:SS model:func:TT model:func:FF sdc:func:TT sdc:shift:TT; do \
+	  kind=$${view%%:*}; rest=$${view#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  files="$(call VIEW_SDC_FILES,func)"; [ $$mode = func ] || files="$(call VIEW_SDC_FILES,shift)"; \
+	  VIEW_KIND=$$kind VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) \
 	    VIEW_ODB=$(FINAL_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
-	    VIEW_SDC="$(CURDIR)/constraints/kmc_$$mode.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
+	    VIEW_SDC="$$(for f in $$files; do printf '%s ' $(CURDIR)/$$f; done)" \
 	    openroad -exit -no_splash -no_init $(CURDIR)/flow/views.tcl \
-	    > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    > $(VIEWS_DIR)/views_$${kind}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  if [ $$kind = sdc ]; then \
+	    { echo "# kmc $$mode mode constraints at TT, written by flow/views.tcl (write_sdc)"; \
+	      echo "# from the files that sign-off reads for the mode:"; \
+	      for f in $$files; do echo "# source $$f sha256 $$(sha256sum < $$f | cut -d' ' -f1)"; done; \
+	      cat $(VIEWS_DIR)/kmc_$$mode.written.sdc; } > $(VIEWS_DIR)/kmc_$$mode.sdc || exit 1; \
+	    rm $(VIEWS_DIR)/kmc_$$mode.written.sdc; \
+	  fi; \
 	done
 	openroad -python -exit -no_init $(CURDIR)/scripts/abstract_lef.py -- \
 	  $(FINAL_RESULTS)/6_final.odb $(CURDIR)/doc/kmc_pins.csv $(VIEW_TECH_LEF) \
@@ -207,7 +218,8 @@ views: | $(FINAL_RESULTS)/6_final.gds
 # block's own timing at each corner
 VIEW_CHECK = $(PYTHON_EXE) $(CURDIR)/scripts/check_views.py --table $(CURDIR)/doc/kmc_pins.csv \
              --flow-home $(FLOW_HOME) --odb $(FINAL_RESULTS)/6_final.odb \
-             --sdc "$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc"
+             --sdc "$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
+             --config $(CURDIR)/$(SIGNOFF_CONFIG) --signoff-dir $(abspath $(SIGNOFF_OUT))/kmc
 view-check:
 	$(VIEW_CHECK) $(VIEWS_DIR)
 
@@ -215,7 +227,8 @@ view-check:
 # of its case file. The cases are derived from the views in VIEWS_DIR.
 VIEW_FAULTS = $(dir $(VIEWS_DIR))view_faults
 VIEW_CASES  = moved_pin:lef notch_obstruction:lef notch_shape:gds \
-              wrong_corner:liberty forged_corner:liberty,timing
+              wrong_corner:liberty forged_corner:liberty,timing netlist_changed:netlist \
+              sdc_source:sdc sdc_stale:sdc sdc_value:sdc
 view-check-faults:
 	rm -rf $(VIEW_FAULTS)
 	mkdir -p $(addprefix $(VIEW_FAULTS)/,$(foreach case,$(VIEW_CASES),$(firstword $(subst :, ,$(case)))))
@@ -225,6 +238,11 @@ view-check-faults:
 	sed -f tests/cases/views_wrong_corner.sed $(VIEWS_DIR)/kmc_FF.lib > $(VIEW_FAULTS)/wrong_corner/kmc_SS.lib
 	sed -f tests/cases/views_forged_corner.sed $(VIEWS_DIR)/kmc_FF.lib > $(VIEW_FAULTS)/forged_corner/kmc_SS.lib
 	ln -s $(VIEWS_DIR)/kmc_SS.spef $(VIEW_FAULTS)/forged_corner/kmc_SS.spef
+	sed -f tests/cases/views_netlist_changed.sed $(VIEWS_DIR)/kmc.v > $(VIEW_FAULTS)/netlist_changed/kmc.v
+	for case in sdc_source sdc_stale sdc_value; do \
+	  sed -f tests/cases/views_$$case.sed $(VIEWS_DIR)/kmc_func.sdc > $(VIEW_FAULTS)/$$case/kmc_func.sdc || exit 1; \
+	  cp $(VIEWS_DIR)/kmc_shift.sdc $(VIEW_FAULTS)/$$case/kmc_shift.sdc || exit 1; \
+	done
 	@status=0; \
 	for case in $(VIEW_CASES); do \
 	  name=$${case%:*}; log=$(VIEW_FAULTS)/$$name.log; \

@@ -29,13 +29,25 @@ and listed below.
        polygon, obstructions and pins inside the L only, signal pins on M4
        and M5, supply pins on M9
    * - Liberty, SS, TT and FF
-     - Timing model at each corner, each written in a session of its own
+     - Timing model at each corner, each written in a session of its own,
+       without the ports' driving cell in its arcs
    * - Netlist
-     - Gate-level Verilog with the scan chains stitched
+     - Gate-level Verilog with the scan chains stitched, without fill,
+       decap and tap cells: the netlist that sign-off reads
    * - SPEF
      - Parasitics at each corner
    * - SDC
-     - Constraints by mode (``func`` and ``shift``)
+     - Constraints by mode (``func`` and ``shift``) at TT, written from the
+       files that sign-off reads for the mode, whose hashes head the file
+
+``make view-check`` compares the views with the frozen pin table, the L,
+the routed block's own timing at each corner (the models' setup and hold
+of ``cmd_in_*`` and clock-to-output of ``cmd_out_*``, within 3 ps), the
+netlist that the sign-off run read and that run's effective constraints
+of each mode at TT. ``make view-check-faults`` feeds it nine bad views (a
+moved pin, an obstruction and a shape in the notch, a model of the wrong
+corner, a forged model, a changed netlist, an SDC from other files, from
+changed files and with a changed value), each of which must fail.
 
 3. Clocks and timing
 ====================

@@ -1,10 +1,14 @@
 # ============================================================================
-# views.tcl : hand-off views of the routed block, one corner
+# views.tcl : hand-off views of the routed block, one session a view
 # ============================================================================
+#
+# VIEW_KIND=model: the corner's parasitics, its Liberty timing model and,
+# at TT, the netlist. VIEW_KIND=sdc: the mode's constraints at TT.
 
 set corner $::env(VIEW_CORNER)
 set mode   $::env(VIEW_MODE)
 set out    $::env(VIEW_DIR)
+set kind   $::env(VIEW_KIND)
 set lib    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # ----------------------------------------------------------------------------
@@ -23,21 +27,34 @@ read_liberty $lib/fakeram_256x128.lib
 read_db $::env(VIEW_ODB)
 
 # ----------------------------------------------------------------------------
-# Parasitics and constraints
+# Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/kmc_$corner.spef
+# A model session extracts its corner; a constraints session reads the TT
+# parasitics that the TT model session wrote, since the constraints take
+# the registers' mean clock arrival as the port delays' reference.
+if { $kind == "model" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $out/kmc_$corner.spef
+}
 read_spef $out/kmc_$corner.spef
 
-# The models are written without the ports' driving cell, because
-# write_timing_model would add that cell's delay to every arc and the top
-# adds its own drivers.
+# ----------------------------------------------------------------------------
+# Constraints of the mode, read as sign-off reads them
+# ----------------------------------------------------------------------------
+
+# The mode's files are those sign-off names for it, with SIGNOFF_MODE set.
+# A constraints session keeps them whole. A model session leaves out the
+# ports' driving cell, because write_timing_model would add that cell's
+# delay to every arc and the top adds its own drivers.
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 foreach file $::env(VIEW_SDC) {
   set text [read [open $file]]
-  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  if { $kind == "model" } {
+    regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  }
   eval $text
 }
 
@@ -45,14 +62,28 @@ foreach file $::env(VIEW_SDC) {
 # Views
 # ----------------------------------------------------------------------------
 
-if { $corner == "TT" } {
-  write_sdc -no_timestamp $out/kmc_$mode.sdc
-}
-if { $mode != "func" } {
+if { $kind == "sdc" } {
+  write_sdc -no_timestamp $out/kmc_$mode.written.sdc
   exit
 }
 
 write_timing_model -library_name kmc_$corner -cell_name kmc $out/kmc_$corner.lib
+
+# The netlist leaves out the cells without a signal pin (fill, decap,
+# taps), as the netlist that sign-off reads does.
 if { $corner == "TT" } {
-  write_verilog $out/kmc.v
+  set block [ord::get_db_block]
+  set physical {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni {POWER GROUND} } {
+        incr signals
+      }
+    }
+    if { !$signals } {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells $physical $out/kmc.v
 }

@@ -4,22 +4,31 @@
 #
 #   $PYTHON_EXE scripts/check_views.py VIEWS_DIR --table doc/kmc_pins.csv \
 #     --flow-home FLOW_HOME --odb 6_final.odb --sdc "FUNC.sdc FLOW.sdc" \
-#     [--only lef,gds,liberty,timing] [--corners SS,TT,FF]
+#     --config signoff/kmc.toml --signoff-dir build/signoff/kmc \
+#     [--only lef,gds,liberty,timing,netlist,sdc] [--corners SS,TT,FF]
+#
+# netlist: kmc.v is the netlist that the sign-off run read (layout/final.v).
+# sdc: each mode's kmc_MODE.sdc names, with their hashes, the files that
+# the configuration gives sign-off for the mode, and holds the same
+# constraints as sign-off's effective SDC of the mode at TT.
 #
 # Every miss prints one "VIEW FAIL" line and the run exits with status 1.
 
 import argparse
+import collections
 import glob
 import gzip
+import hashlib
 import os
 import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 import klayout.db as kdb
 
-SECTIONS = ["lef", "gds", "liberty", "timing"]
+SECTIONS = ["lef", "gds", "liberty", "timing", "netlist", "sdc"]
 TOLERANCE_PS = 3.0
 INPUT_GROUP = r"cmd_in_valid|cmd_in_data\[\d+\]"
 OUTPUT_GROUP = r"cmd_out_valid|cmd_out_data\[\d+\]"
@@ -31,6 +40,8 @@ parser.add_argument("--table", required=True)
 parser.add_argument("--flow-home", required=True)
 parser.add_argument("--odb", required=True)
 parser.add_argument("--sdc", required=True)
+parser.add_argument("--config", required=True)
+parser.add_argument("--signoff-dir", required=True)
 parser.add_argument("--only", default=",".join(SECTIONS))
 parser.add_argument("--corners", default="SS,TT,FF")
 options = parser.parse_args()
@@ -667,6 +678,119 @@ def check_timing(models):
 
 
 # ----------------------------------------------------------------------------
+# Netlist and constraints against what sign-off read
+# ----------------------------------------------------------------------------
+
+
+def digest(path, section):
+    try:
+        with open(path, "rb") as handle:
+            return hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        fail(section, f"cannot read {path} ({error.strerror})")
+        return None
+
+
+def check_netlist():
+    view = os.path.join(options.views, "kmc.v")
+    read = os.path.join(options.signoff_dir, "layout", "final.v")
+    ours, theirs = digest(view, "netlist"), digest(read, "netlist")
+    if ours is None or theirs is None:
+        return
+    if ours != theirs:
+        fail("netlist", f"{view} differs from the netlist sign-off read ({read})")
+        return
+    print(f"netlist: kmc.v is the netlist sign-off read (sha256 {ours[:16]})")
+
+
+NUMBER = r"-?\d+(\.\d+)?(e-?\d+)?"
+
+
+def sdc_entries(text):
+    """Commands keyed by their words without numbers and reference pins."""
+    entries = collections.defaultdict(list)
+    for line in text.replace("\\\n", " ").splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin", line)
+        words = line.split()
+        key = " ".join(word for word in words if not re.fullmatch(NUMBER, word))
+        entries[key].append([float(word) for word in words if re.fullmatch(NUMBER, word)])
+    return entries
+
+
+def clock_period(entries):
+    for key, values in entries.items():
+        if key.startswith("create_clock -name clk -period ") and len(values) == 1:
+            return values[0][0]
+    return None
+
+
+def check_sdc():
+    try:
+        with open(options.config, "rb") as handle:
+            modes = tomllib.load(handle).get("mode", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail("sdc", f"cannot read the modes of {options.config}: {error}")
+        return
+    if not modes:
+        fail("sdc", f"{options.config} names no mode")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(options.config)))
+    for mode in modes:
+        name, files = mode.get("name"), mode.get("sdc", [])
+        path = os.path.join(options.views, f"kmc_{name}.sdc")
+        text = read_text(path, "sdc")
+        if text is None:
+            continue
+        sources = re.findall(r"^# source (\S+) sha256 ([0-9a-f]{64})$", text, re.M)
+        if [source for source, _ in sources] != files:
+            fail("sdc", f"kmc_{name}.sdc was written from {[s for s, _ in sources]}, "
+                        f"sign-off reads {files}")
+        for source, written in sources:
+            current = digest(os.path.join(root, source), "sdc")
+            if current is not None and current != written:
+                fail("sdc", f"kmc_{name}.sdc: {source} has changed since the view was written")
+        effective = os.path.join(options.signoff_dir, "timing", name, "TT", "effective.sdc")
+        reference = read_text(effective, "sdc")
+        if reference is None:
+            continue
+        ours, theirs = sdc_entries(text), sdc_entries(reference)
+        if not ours:
+            fail("sdc", f"kmc_{name}.sdc holds no constraint")
+            continue
+        extra = sum((collections.Counter({k: len(v) for k, v in ours.items()}) -
+                     collections.Counter({k: len(v) for k, v in theirs.items()})).values())
+        missing = sum((collections.Counter({k: len(v) for k, v in theirs.items()}) -
+                       collections.Counter({k: len(v) for k, v in ours.items()})).values())
+        if extra or missing:
+            first = sorted(set(ours) ^ set(theirs))[:2] or \
+                [k for k in ours if len(ours[k]) != len(theirs.get(k, []))][:2]
+            fail("sdc", f"kmc_{name}.sdc has {extra} commands that sign-off's {name} mode lacks "
+                        f"and lacks {missing} of its, e.g. {first}")
+            continue
+        # Times may be written in ps here and in ns by sign-off.
+        period, reference_period = clock_period(ours), clock_period(theirs)
+        if not period or not reference_period:
+            fail("sdc", f"no clk period in kmc_{name}.sdc or in {effective}")
+            continue
+        scale = period / reference_period
+        differing = []
+        for key in ours:
+            for values, reference_values in zip(sorted(ours[key]), sorted(theirs[key])):
+                for value, expected in zip(values, reference_values):
+                    if not (abs(value - expected) <= 1e-6 * max(1.0, abs(expected)) or
+                            abs(value - expected * scale) <= 1e-6 * max(1.0, abs(expected * scale))):
+                        differing.append(f"{key.split()[0]} {value} against {expected}")
+        if differing:
+            fail("sdc", f"kmc_{name}.sdc differs in {len(differing)} values from sign-off's "
+                        f"{name} mode at TT, e.g. {differing[:2]}")
+            continue
+        print(f"sdc: kmc_{name}.sdc from {files}, {sum(len(v) for v in ours.values())} "
+              f"commands as sign-off's {name} mode at TT")
+
+
+# ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
 
@@ -679,6 +803,10 @@ try:
         models = check_liberty()
         if "timing" in sections:
             check_timing(models)
+    if "netlist" in sections:
+        check_netlist()
+    if "sdc" in sections:
+        check_sdc()
 except Exception as error:
     fail("run", f"check stopped on {type(error).__name__}: {error}")
 finish()

@@ -130,7 +130,7 @@ targets:
 | `make eco` | Repair round (slew, with routed nets split where the wire sets the slew; setup and hold; unless `ECO_STEPS` leaves some out; port buffers named in `ECO_PORT_BUFFERS`), as variant `eco`: the touched nets are routed with every other wire held (`ECO_ROUTE=held`, the default) or in the database itself (`ECO_ROUTE=incremental`, which the chain uses) |
 | `make pin-table pin-check pin-check-faults` | Frozen pin table: write, compare, and fail on a moved pin |
 | `make views` | Hand-off views (GDS, LEF abstract drawn on the frozen L, Liberty per corner in a session each, netlist, SPEF, SDC) |
-| `make view-check view-check-faults` | Views against the pin table, the L and the block's own timing; and five bad views that must fail |
+| `make view-check view-check-faults` | Views against the pin table, the L, the block's own timing, and the netlist and constraints that sign-off read; and nine bad views that must fail |
 | `make flow-check-faults` | Deliberate faults (die, notch, pin order, orientation, chain, layers, reset leaves) that the floorplan check must catch |
 | `make scan-sim four-state clock-report targets` | The project's own checks |
 | `scripts/clock_report.sh --odb .../5_1_grt.odb` | Clock report on the global-route database and that stage's parasitics, before detailed routing, with its table by sink group (`--groups FILE`) |
