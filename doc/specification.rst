@@ -674,6 +674,11 @@ valid), which is the cluster array's pin order.
    * - ``cmd_*``, ``ring_*``, ``scan_*``, ``rst``
      - Top edge of the left arm (``rst`` and ``scan_en`` at its inner end)
 
+Every connected signal port, the clocks aside, meets one buffer at its pin
+(``flow/port_place.tcl``), so that a port's own wire is a few microns
+long: an output's clock-to-output then lies inside the block's timing
+model, and an input shows the top one buffer's capacitance.
+
 9.4 Power grid
 --------------
 
@@ -785,7 +790,9 @@ two measured pairs (runs tree_1 to clean_3 and tree_3 to clean_4), mostly
 in the SRAM lead, so a tree is accepted at global route at about 64 ps of
 skew at SS, 70 ps at TT and FF, and 330 ps of insertion. The tree's
 balance aims the SRAM groups 22 ps ahead of the flops' mean on the
-placement estimate at SS. The lead falls from SS to FF, because the SRAM
+placement estimate at SS, and gives a bank a delay buffer where it stands
+more than half a buffer's delay (6 ps) ahead of the banks' own mean, which
+holds the SRAM spread. The lead falls from SS to FF, because the SRAM
 clock paths hold more wire than the flops' paths. The core
 clock insertion delay is at most 350 ps at every corner, with the tree on
 M5 and M6 and LVT clock buffers. SLVT cells are at most 32% of standard
