@@ -30,7 +30,7 @@ and listed below.
        and M5, supply pins on M9
    * - Liberty, SS, TT and FF
      - Timing model at each corner, each written in a session of its own,
-       without the ports' driving cell in its arcs
+       without the ports' driving cell or the outputs' SDC load in its arcs
    * - Netlist
      - Gate-level Verilog with the scan chains stitched, without fill,
        decap and tap cells: the netlist that sign-off reads

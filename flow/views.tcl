@@ -47,13 +47,18 @@ read_spef $out/kmc_$corner.spef
 # The mode's files are those sign-off names for it, with SIGNOFF_MODE set.
 # A constraints session keeps them whole. A model session leaves out the
 # ports' driving cell, because write_timing_model would add that cell's
-# delay to every arc and the top adds its own drivers.
+# delay to every arc and the top adds its own drivers, and the outputs'
+# load, which stays on the port under each load of the model's tables:
+# with the 4 fF of the SDC left on, the clock-to-output of cmd_out_* read
+# 3 to 4.6 ps over the block's own at SS in run clean_8 (the model at
+# 1.44 fF equalled the block at 5.76 fF).
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 foreach file $::env(VIEW_SDC) {
   set text [read [open $file]]
   if { $kind == "model" } {
     regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    regsub -all -line {^\s*set_load\s.*$} $text {} text
   }
   eval $text
 }

@@ -579,7 +579,8 @@ def check_liberty():
 # ----------------------------------------------------------------------------
 
 # Both sessions read the view session's SPEF and the mode's constraints
-# without the ports' driving cell. The derates and the clock uncertainty are
+# without the ports' driving cell and the outputs' load, and this one sets
+# the load of the model's first table entry on the outputs. The derates and the clock uncertainty are
 # removed, because write_timing_model applies neither. The ports' own delay
 # is zero to clk, so each figure follows from the worst slack of the port.
 OWN_TIMING = r"""
@@ -600,6 +601,7 @@ set ::clock_tree_built 1
 foreach file $::env(VIEW_SDC) {
   set text [read [open $file]]
   regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  regsub -all -line {^\s*set_load\s.*$} $text {} text
   eval $text
 }
 unset_timing_derate
