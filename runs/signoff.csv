@@ -1,16 +1,16 @@
 name,figure,value
 kmc,bench_broadcasts_per_cycle,1
 kmc,broadcast_rate_mhz,850.34
-kmc,cell_area_um2,5931.38
+kmc,cell_area_um2,5945.67
 kmc,core_area_um2,69149.8
 kmc,die_area_um2,69741.4
 kmc,excepted_endpoints,812
 kmc,exceptions,6
-kmc,hold_slack_ns,0.003699
+kmc,hold_slack_ns,0.005041
 kmc,max_delays_ns,11.176
 kmc,period_ns,1.176
-kmc,power_mw,60.9375
-kmc,setup_slack_ns,0.033911
+kmc,power_mw,61.0739
+kmc,setup_slack_ns,0.025516
 kmc,synth_cells,39683
 kmc,timed_endpoints,29382
-kmc,wire_length_um,707332
+kmc,wire_length_um,707490
