@@ -258,7 +258,7 @@ view-check-faults:
 	exit $$status
 
 # Signal layers of the routed GDS
-ROUTE_PNG ?= runs/clean_6.png
+ROUTE_PNG ?= runs/clean_9.png
 route-picture: | $(FINAL_RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/route_picture.py $(FINAL_RESULTS)/6_final.gds $(ROUTE_PNG)
 

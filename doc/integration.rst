@@ -55,9 +55,9 @@ changed files and with a changed value), each of which must fail.
 The core clock ``clk`` enters on the notch's vertical edge next to the
 inside corner, and its insertion delay inside the block is at most 350 ps,
 to match the cluster array. The top level balances its own tree to the
-block's latency, listed below from run clean_6 (sign-off's extraction of
+block's latency, listed below from run clean_9 (sign-off's extraction of
 the final database, ``scripts/clock_report.sh``). The full table by sink
-group is ``runs/clean_6_clock_groups.csv``. ``ring_clk`` is asynchronous
+group is ``runs/clean_9_clock_groups.csv``. ``ring_clk`` is asynchronous
 to ``clk``, and every path between them is bounded in the block.
 
 .. list-table::
@@ -70,29 +70,28 @@ to ``clk``, and every path between them is bounded in the block.
      - SRAM lead (ps)
      - ``ring_clk`` flops' mean (ps)
    * - SS
-     - 315.4
-     - 336.0
-     - 50.4
-     - 20.7
-     - 136.9
+     - 310.1
+     - 333.2
+     - 49.7
+     - 14.7
+     - 133.0
    * - TT
-     - 232.1
-     - 249.2
-     - 39.6
-     - 10.6
-     - 102.7
+     - 228.0
+     - 244.1
+     - 30.9
+     - 5.2
+     - 99.9
    * - FF
-     - 184.3
-     - 202.5
-     - 36.6
-     - 5.4
-     - 83.6
+     - 181.0
+     - 197.6
+     - 27.4
+     - 0.2
+     - 81.3
 
-Hold buffers take 4.93% of the standard-cell area and SLVT cells are
-17.1% of the cells. The Liberty models' clock-to-output of ``cmd_out_*``
-is up to 46 ps under the block's own timing at SS, because the model
-leaves out the wire from each output buffer to its port, so the top level
-should time those ports with that margin.
+Hold buffers take 4.79% of the standard-cell area and SLVT cells are
+17.0% of the cells. The Liberty models agree with the block's own timing
+within 0.04 ps at every corner on the setup and hold of ``cmd_in_*`` and
+the clock-to-output of ``cmd_out_*`` (view check, run clean_9).
 
 The port budgets are fractions of the period of each port's clock, counted
 from the mean clock arrival at the block's registers. They are listed
@@ -149,11 +148,11 @@ both clocks run at 100 MHz.
 5. Power
 ========
 
-The block draws 60.9 mW at 850 MHz on the workload run (run clean_6, an
+The block draws 61.1 mW at 850 MHz on the workload run (run clean_9, an
 estimate, since each SRAM is charged the 3 mW its view states). The supply
 pins are the M9 straps of the block's M8/M9 mesh. The block's
 static IR drop is judged with feed points on the M9 straps on a 40 um grid,
 which stand for the die's bumps over the block, so the block's 3% covers
 the drop from the bumps to the cells. A die whose bumps are sparser than
-40 um must share out the drop between the levels. In run clean_6 the
+40 um must share out the drop between the levels. In run clean_9 the
 block's drop was 1.55% on VDD and 1.56% on VSS.

@@ -72,7 +72,7 @@ costs about 319 placed cells. The placed count at a depth of N entries is
 then 51,996 - 319 x (96 - N), which gives 46,892 cells at N = 80 and 47,211
 at N = 81. ``SCALAR_REGS`` is 80, the depth nearest the planned 47,000
 cells. The flow's synthesis at 80 entries gives 39,699 cells, of which
-24,144 are in ``kmc_scalar``, and run clean_6 placed 46,585 cells after
+24,144 are in ``kmc_scalar``, and run clean_9 placed 46,623 cells after
 the tree and repairs.
 
 3. Pipeline
@@ -691,7 +691,8 @@ notch edges too, so the right arm's top rows end two rows below the
 notch edge and no rail lies on it. An earlier flow step removed any row
 whose top edge was the notch edge, with its fill and end cells; in run
 clean_6 it removed nothing, and both supply nets were connected in
-sign-off's grid, ir and lvs checks, so the step was taken out. Signals
+sign-off's grid, ir and lvs checks, so the step was taken out; run
+clean_9, built without it, passes those checks too. Signals
 route on M2 to M7.
 
 9.5 Freeze

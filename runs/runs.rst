@@ -304,6 +304,27 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,931
      - 2026-12-22, 6a5be04 through routing, ca5d3e1 from finish
+   * - clean_8
+     - one unbroken ``make signoff`` from an empty build folder; SIGNOFF
+       PASS, own checks: targets 20 of 20, view check FAIL (cmd_out_* up
+       to 4.6 ps at SS); build folder lost before it was committed
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,946
+     - 2026-12-22, 3070a1c
+   * - clean_9
+     - release 1.0: one unbroken ``make signoff`` from an empty build
+       folder, SIGNOFF PASS, every own check passes; ``--release`` PASS
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,946
+     - 2026-12-22, 5efc6e8
 
 2. Records
 ==========
@@ -362,3 +383,8 @@ Each run that decided something has a record of its own, listed below.
      - Reset tree, register-file depth 80 and polygon die; clock gates
        placed at their registers before the tree; the chain rebuilt from
        an empty folder signs off PASS (run clean_6)
+   * - ``clean_9.rst``
+     - Port buffers at their pins and the banks balanced against their own
+       mean close the view check and the SRAM spread; the chain from an
+       empty folder signs off PASS with every own check (runs clean_8
+       and clean_9, release 1.0)
