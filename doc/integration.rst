@@ -92,6 +92,11 @@ Hold buffers take 4.79% of the standard-cell area and SLVT cells are
 17.0% of the cells. The Liberty models agree with the block's own timing
 within 0.04 ps at every corner on the setup and hold of ``cmd_in_*`` and
 the clock-to-output of ``cmd_out_*`` (view check, run clean_9).
+The block's own worst hold is +5.0 ps at FF (+8.7 TT, +10.8 SS, run
+clean_9). The block has not been timed flat inside a top level; there the
+top's wires and coupling around the block's edge can take a few
+picoseconds of that, so the top should check hold at the block's ports
+and registers near its edge with both netlists loaded.
 
 The port budgets are fractions of the period of each port's clock, counted
 from the mean clock arrival at the block's registers. They are listed

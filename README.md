@@ -8,94 +8,89 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 at 850 MHz with an L-shaped outline, instanced eight
 times on the die.
 
-![Routed layout](runs/clean_6.png)
+![Routed layout](runs/clean_9.png)
 
-The routed layout of run `clean_6` is shown above (signal layers M2 to M7
-of the final GDS, `make route-picture`): the SRAM banks stand in the two
-arms and the corner square, and the notch (top right), which holds the
-stream buffer block, is empty.
+The routed layout of release run `clean_9` is shown above (signal layers
+M2 to M7 of the final GDS, `make route-picture`): the SRAM banks stand in
+the two arms and the corner square, and the notch (top right), which
+holds the stream buffer block, is empty.
 
-## Status
+## Status: release 1.0
 
-Sign-off gives **SIGNOFF PASS** on the final database of run `clean_6`
-(29 groups passed; frozen, antenna, rebuilt, levels and faults have
-nothing to judge), in both modes, with the locked limits compared. Two
-of the project's own checks miss, so `make signoff` itself ends in a
-failure: the SRAM clock pins spread 13.0 ps about their mean at FF
-against the budget's 12 ps (core skew is 36.6 ps there against 80), and
-the view check finds the Liberty models' clock-to-output of the status
-port up to 46.4 ps under the block's own timing. Both stand in
-`signoff/pending` with their causes. Every requirement target holds at
-sign-off.
+Release 1.0 is commit `5efc6e8` (RTL, constraints, flow and checks); the
+records of its release run are in commits `5893b28` (recorded figures,
+empty `signoff/pending`) and `67727bc` (run record, picture, clock
+table, integration figures). The block is **signed off**: sign-off gives
+**SIGNOFF PASS** on the final database of run `clean_9`, in both modes
+with the locked limits compared, and every one of the project's own
+checks passes. `signoff/pending` is empty.
 
-Run `clean_6` is a clone of commit `6a5be04` built by `make signoff`
-from an empty build folder through detailed routing (8 threads, 12 in
-detailed routing). Its finish stage stopped on the polygon die's
-reserved notch obstructions (ODB-1111); commit `ca5d3e1` mends that in
-the final report's hook, and the chain was resumed in the same folder
-from the routed database, step for step as `make signoff` runs it. Its
-first full sign-off (with `--record`) failed only on a pending row under
-which nothing failed any more; with the pending list of commit `32bc4d5`
-the second full sign-off passed. The run is therefore not one unbroken
-`make signoff`; the record `runs/clean_6.rst` gives each step and the
-trials before it (runs `clean_5` and `t5`). The figures below come from
-that run, with the flow and checks as of commit `32bc4d5`.
+Run `clean_9` is a clone of commit `5efc6e8` built by one unbroken
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder (8
+threads, 12 in detailed routing; 66 min): sign-off PASS (28 groups), then
+`make views`, scan shift, four-state, clock report, pin check, targets
+(20 of 20) and view check all PASS, and `make signoff` exited 0. Then
+`signoff run signoff/kmc.toml -D variant=eco --release` on the same
+database, with the recorded figures, gave **SIGNOFF PASS** (29 groups,
+record 17 of 17). The record is `runs/clean_9.rst`; run `clean_8`, at
+the commit before, gave the same figures. The figures below come from
+run `clean_9`.
 
-| Target | Limit | Run `clean_6` |
+| Target | Limit | Run `clean_9` |
 |---|---|---|
 | Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s (bench) |
 | Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles (bench `branches`) |
-| Setup, all modes and corners | slack >= 0 | +33.9 ps SS, +186.3 TT, +255.9 FF (mode `func`) |
-| Hold, all modes and corners | slack >= 0 | +5.3 ps SS, +5.8 TT, +3.7 FF |
+| Setup, all modes and corners | slack >= 0 | +25.5 ps SS, +174.7 TT, +246.0 FF (mode `func`) |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF |
 | Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass |
-| DRC, LVS, routing | clean | DRC deck clean on the 140 of 700 windows it ran; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules |
+| DRC, LVS, routing | clean | DRC deck clean (258 rules); LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules |
 | Static IR drop | at most 3% per rail | 1.55% VDD, 1.56% VSS, 90 feed points a rail on M9 |
-| Power at 850 MHz, workload | figure only | 60.9 mW (estimate: SRAM power is the 3 mW a macro stated) |
+| Power at 850 MHz, workload | figure only | 61.1 mW (estimate: 52.3 mW of it is the SRAMs' typical-only view) |
 | Outline and pins | equal to the frozen table | bounding box 349.056 x 199.800 um (69,741 um2), L polygon die, 720 pins (pin-check) |
-| Placed standard cells | about 47,000 (own band +/- 10%) | 46,585 after the tree and repairs, taps and fill aside (clock report) |
-| Core clock insertion delay | at most 350 ps | 336.0 ps SS, 249.2 TT, 202.5 FF (clock report) |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 50.4 ps SS, 39.6 TT, 36.6 FF (clock report) |
-| Skew split: SRAM lead over the flops' mean | 0 to 35 ps | 20.7 SS, 10.6 TT, 5.4 FF |
-| Skew split: late flop spread | at most 30 ps | 20.6 SS, 17.1 TT, 18.2 FF |
-| Skew split: SRAM pins' spread | at most 12 ps | 9.1 SS, 11.8 TT, **13.0 FF** |
-| Hold buffers | under 10% of cell area | 4.93% (clock report) |
-| SLVT share | at most 32% of cells | 17.1% (clock report) |
+| Placed standard cells | about 47,000 (own band +/- 10%) | 46,623 after the tree and repairs, taps and fill aside (clock report) |
+| Core clock insertion delay | at most 350 ps | 333.2 ps SS, 244.1 TT, 197.6 FF (clock report) |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 ps SS, 30.9 TT, 27.4 FF (clock report) |
+| Skew split: SRAM lead over the flops' mean | 0 to 35 ps | 14.7 SS, 5.2 TT, 0.2 FF |
+| Skew split: late flop spread | at most 30 ps | 23.2 SS, 16.1 TT, 16.6 FF |
+| Skew split: SRAM pins' spread | at most 12 ps | 11.8 SS, 9.6 TT, 10.3 FF |
+| Hold buffers | under 10% of cell area | 4.79% (clock report) |
+| SLVT share | at most 32% of cells | 17.0% (clock report) |
 | Scan shift through all nine chains | every chain intact | 9 chains, 800 shift cycles, pass (scan-sim) |
 | Four-state run, outputs after reset | none unknown | pass with `rst` one and three cycles long (four-state) |
-| Hand-off views | equal to the block | LEF, GDS boundary and Liberty corners pass; **clock-to-output of `cmd_out_*` up to 46.4 ps under the block** (view-check) |
+| Hand-off views | equal to the block | LEF, GDS boundary, Liberty corners, netlist and SDC pass; models within 0.04 ps of the block at every corner (view-check) |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) |
 
-Misses are in bold. Every figure on a path through an SRAM rests on its
-typical-only view, so timing and power there are estimates. The clock
-report reads the sign-off run's own extraction, one SPEF a corner;
-`runs/clean_6_clock_groups.csv` is its table by sink group (generated by
-`scripts/clock_report.sh`). `runs/signoff.csv` holds run clean_6's
+Every figure on a path through an SRAM rests on its typical-only view, so
+timing and power there are estimates. The clock report reads the
+sign-off run's own extraction, one SPEF a corner;
+`runs/clean_9_clock_groups.csv` is its table by sink group (generated by
+`scripts/clock_report.sh`). `runs/signoff.csv` holds run clean_9's
 figures. The skew split is derived in the KMC Specification, section 10.
 
 Closed: specification, interface and review table, with the review of
 the closure changes (KMC Design Review, section 2); RTL at full size with
 a registered reset tree of equal depth and `SCALAR_REGS` = 80; the
-testbench's seven runs with the new reset probes, coverage and mutants;
+testbench's seven runs with the reset probes, coverage and mutants;
 constraints by mode; the L as a polygon die with the core inset at the
 notch edges; placement, scan, a clock tree whose gates are placed beside
-their registers, routing with zero violations, fill and GDS; setup, hold,
-slew and capacitance at every corner in both modes; the requirement's
-clock, size, hold-buffer and SLVT targets; hand-off views built by
-`make views` from the final database, with the LEF abstract drawn on the
-frozen L by `scripts/abstract_lef.py` and checked by
-`scripts/check_views.py`.
+their registers and whose SRAM banks are balanced against their own mean;
+port buffers at their pins; routing with zero violations, fill and GDS;
+setup, hold, slew and capacitance at every corner in both modes; the
+requirement's clock, size, hold-buffer and SLVT targets; hand-off views
+built by `make views` from the final database (GDS, LEF abstract drawn on
+the frozen L by `scripts/abstract_lef.py`, Liberty per corner in a
+session each, netlist, SPEF, SDC per mode), checked by
+`scripts/check_views.py`; the clock report by sink group; the integration
+notes (`doc/integration.rst`); release run and `--release` verdict.
 
-Open: the SRAM pins' spread at FF (bank 4 in the corner square is
-clocked ahead of the other banks, and the balance moves a bank by a whole
-delay buffer or driver size). The Liberty models' clock-to-output on the
-status port (`write_timing_model` leaves out the port wire, and the
-flow's port buffers stand up to 148 um from their pins). The tree is the
-builder's with gates placed beside their registers and a balance after
-it, not a trunk drawn from the floorplan. `flow/rail_fix.tcl` removed
-nothing in run clean_6 and can go. No release run (an unbroken `make
-signoff` for release 1.0, with `signoff run --release` on its database)
-has been made.
+Open, with no target missed: the tree is the builder's with gates placed
+beside their registers and a balance after it, not a trunk drawn from the
+floorplan, and no clock gate is cloned across leaf clusters. The SRAM
+pins' spread at SS is 11.8 ps against 12, with 0.2 ps left. Hold at FF
+is +5.0 ps inside the block; flat timing at the top level, with the
+top's own parasitics around the block, was not run here and may read it a
+few picoseconds worse (KMC Integration Notes, section 3).
 
 ### RTL freeze
 
