@@ -165,8 +165,14 @@ if { "design" in $steps } {
 if { "setup" in $steps } {
   repair_timing -setup -setup_margin 10
 }
+# The hold margin is left for the top level: the block's hold is timed
+# alone here, and timed flat inside a top (both netlists, the top's wires
+# and coupling at the block's edge) it reads some picoseconds worse. With
+# a margin of 5 ps, run clean_9 signed off +5.0 ps at FF; 12 ps leaves
+# the block at least 6 ps after such a loss, on top of the SDC's 8 ps
+# hold uncertainty.
 if { "hold" in $steps } {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 12
 }
 # A resized cell may have grown over its neighbour: it is free to move.
 # Locked, it kept its place in run clean_4's first repair round and
