@@ -254,7 +254,50 @@ global_route -end_incremental
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $out/6_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net next to the new cells: in run clean_10 it did so ten minutes in, on
+# the scan input of a register beside the round's hold buffers. The wire of
+# the named pin's net is then destroyed too, so that the router takes it
+# from a fresh access point (or, if that net has no wire left, the wires of
+# every net on the pin's instance), and the route runs again from the
+# database, which the stopped run did not change. A route that stops for
+# any other reason, or more than route_tries times, stops the round.
+set route_tries 8
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/6_eco_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+    error "ECO: detailed_route stopped: $message"
+  }
+  if { $try >= $route_tries } {
+    error "ECO: detailed_route stopped on a pin without access $try times, the last $pin"
+  }
+  # The router prints the name as the database holds it, brackets escaped.
+  set inst [$block findInst [file dirname $pin]]
+  if { $inst == "NULL" } {
+    error "ECO: no instance for the pin $pin"
+  }
+  set iterm [$inst findITerm [file tail $pin]]
+  set nets [list [$iterm getNet]]
+  if { [[$iterm getNet] getWire] == "NULL" } {
+    set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+  }
+  set freed 0
+  foreach net $nets {
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  if { $freed == 0 } {
+    error "ECO: no wire left to free at $pin"
+  }
+  puts "ECO: route $try stopped at $pin without an access point; $freed wires destroyed, routing again"
+}
 source [file join [file dirname [info script]] eco_fill.tcl]
 
 write_db $out/6_1_fill.odb
