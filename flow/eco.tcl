@@ -182,6 +182,19 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# Each added cell keeps two sites free on either side. In run clean_10 the
+# round's 809 hold buffers were legalized into the gaps between locked
+# cells, abutting their pins, and the router stopped at 167 shorts and
+# spacing markers on M2 between the new nets and their neighbours' that
+# its later iterations no longer worked on.
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    dpl::set_padding_inst $inst 2 2
+    incr added
+  }
+}
+puts "ECO: $added added cells padded by two sites on either side"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
