@@ -165,14 +165,8 @@ if { "design" in $steps } {
 if { "setup" in $steps } {
   repair_timing -setup -setup_margin 10
 }
-# The hold margin is left for the top level: the block's hold is timed
-# alone here, and timed flat inside a top (both netlists, the top's wires
-# and coupling at the block's edge) it reads some picoseconds worse. With
-# a margin of 5 ps, run clean_9 signed off +5.0 ps at FF; 12 ps leaves
-# the block at least 6 ps after such a loss, on top of the SDC's 8 ps
-# hold uncertainty.
 if { "hold" in $steps } {
-  repair_timing -hold -hold_margin 12
+  repair_timing -hold -hold_margin 5
 }
 # A resized cell may have grown over its neighbour: it is free to move.
 # Locked, it kept its place in run clean_4's first repair round and
@@ -254,102 +248,7 @@ global_route -end_incremental
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net next to the new cells: in run clean_10 it did so ten minutes in, on
-# the scan input of a register beside the round's hold buffers. The wire of
-# the named pin's net is then destroyed too, so that the router takes it
-# from a fresh access point (or, if that net has no wire left, the wires of
-# every net on the pin's instance), and the route runs again from the
-# database, which the stopped run did not change. A route that stops for
-# any other reason, or more than route_tries times, stops the round.
-proc kmc_route { block report route_tries } {
-  for {set try 1} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if { !$failed } {
-      return
-    }
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
-      error "ECO: detailed_route stopped: $message"
-    }
-    if { $try >= $route_tries } {
-      error "ECO: detailed_route stopped on a pin without access $try times, the last $pin"
-    }
-    # The router prints the name as the database holds it, brackets escaped.
-    set inst [$block findInst [file dirname $pin]]
-    if { $inst == "NULL" } {
-      error "ECO: no instance for the pin $pin"
-    }
-    set iterm [$inst findITerm [file tail $pin]]
-    set nets [list [$iterm getNet]]
-    if { [[$iterm getNet] getWire] == "NULL" } {
-      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-    }
-    set freed 0
-    foreach net $nets {
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-    if { $freed == 0 } {
-      error "ECO: no wire left to free at $pin"
-    }
-    puts "ECO: route $try stopped at $pin without an access point; $freed wires destroyed, routing again"
-  }
-}
-
-# The router keeps the wires of the nets that the round did not touch, and
-# in run clean_10 it stopped working after its fourth pass with 167
-# markers left, shorts and spacing on M2 between the new nets and kept
-# wires of their neighbours. After a route with markers left, the wires of
-# every net named in a marker are destroyed, kept or new, and the route runs
-# again, up to clear_rounds times. Markers left after that stay in the
-# database for sign-off's routing and deck checks to report. (Padding the
-# added cells by two sites on either side, tried on run clean_10's
-# database, left 191 markers instead of 167.)
-set clear_rounds 3
-for {set round 0} {1} {incr round} {
-  kmc_route $block $out/6_eco_drc.rpt 8
-  set markers 0
-  set nets [dict create]
-  set file [open $out/6_eco_drc.rpt]
-  while { [gets $file line] >= 0 } {
-    if { [regexp {^violation type:} $line] } {
-      incr markers
-    }
-    if { [regexp {^\s*srcs:(.*)$} $line -> srcs] } {
-      # Split on spaces, not read as a list, so that the escapes stay.
-      foreach src [split [string trim $srcs] " "] {
-        if { [regexp {^net:(.+)$} $src -> name] } {
-          set net [$block findNet $name]
-          if { $net == "NULL" } {
-            error "ECO: marker names the net $name, which the database does not hold"
-          }
-          dict set nets $name $net
-        }
-      }
-    }
-  }
-  close $file
-  puts "ECO: route round $round left $markers markers on [dict size $nets] nets"
-  if { $markers == 0 || $round >= $clear_rounds } {
-    break
-  }
-  set freed 0
-  dict for {name net} $nets {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  if { $freed == 0 } {
-    puts "ECO: no wire on the markers' nets to destroy"
-    break
-  }
-  puts "ECO: $freed wires of the markers' nets destroyed, routing again"
-}
+detailed_route -output_drc $out/6_eco_drc.rpt -verbose 1
 source [file join [file dirname [info script]] eco_fill.tcl]
 
 write_db $out/6_1_fill.odb
