@@ -325,6 +325,17 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,946
      - 2026-12-22, 5efc6e8
+   * - clean_10
+     - one ``make signoff`` from an empty build folder with the repair
+       round's hold margin at 12 ps; stopped in the round's detailed
+       route (DRT-1231), then 167 markers in its trials; change not kept
+     - +25.8 (round's own timing)
+     - 0
+     - +12.0 (round's own timing)
+     - 0
+     - 167 router markers (trial eco_10a)
+     - not measured
+     - 2026-12-22, 159c7a7; trials at 03f132f, 0b796a7, fc2a1cc
 
 2. Records
 ==========
@@ -388,3 +399,7 @@ Each run that decided something has a record of its own, listed below.
        mean close the view check and the SRAM spread; the chain from an
        empty folder signs off PASS with every own check (runs clean_8
        and clean_9, release 1.0)
+   * - ``clean_10.rst``
+     - A 12 ps hold margin in the repair round is not kept: its 809 hold
+       buffers leave 167 router markers at their neighbours' pins that
+       the round's incremental route cannot clear

@@ -90,7 +90,16 @@ floorplan, and no clock gate is cloned across leaf clusters. The SRAM
 pins' spread at SS is 11.8 ps against 12, with 0.2 ps left. Hold at FF
 is +5.0 ps inside the block; flat timing at the top level, with the
 top's own parasitics around the block, was not run here and may read it a
-few picoseconds worse (KMC Integration Notes, section 3).
+few picoseconds worse (KMC Integration Notes, section 3). A 12 ps hold
+margin in the repair round was tried after the release (run `clean_10`,
+`runs/clean_10.rst`) and not kept: its 809 hold buffers left 167 router
+markers at their neighbours' pins that the round's incremental route
+could not clear. Commit `f4b9248` puts the round back as in release 1.0,
+so the RTL, constraints and flow at the head of `main` are release
+1.0's; since release 1.0 only documents, run records, the emptied
+`signoff/pending` and the default file of `make route-picture` have
+changed. A wider margin set before detailed routing, where the full
+router takes the buffers, was not run.
 
 ### RTL freeze
 
