@@ -29,8 +29,8 @@ FLOW_AT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 FLOW = $(call FLOW_AT,$(FLOW_CORES))
 
 .PHONY: synth floorplan place cts grt route finish eco vt-swap flow-clean-floorplan \
-        flow-clean-place flow-check flow-check-faults signoff views view-check view-check-faults \
-        route-picture
+        flow-clean-place flow-check flow-check-faults signoff own-checks views view-check \
+        view-check-faults route-picture
 
 # Each stage restarts from the previous stage's saved database.
 synth:
@@ -167,17 +167,42 @@ endif
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run, both modes, the hand-off views, then the
-# project's own checks. Every step runs even after a miss, and the target
-# fails if any of them failed.
+# Files of the configuration that the own checks judge, release 1.0's by
+# default. A second configuration names its own, so that the two never
+# share a result.
+OWN_ODB     ?= $(FINAL_RESULTS)/6_final.odb
+OWN_CHAINS  ?= $(FLOW_WORK)/reports/asap7/kmc/base/scan_chains.txt
+OWN_SIGNOFF ?= $(SIGNOFF_OUT)/kmc
+OWN_CONFIG  ?= $(SIGNOFF_CONFIG)
+OWN_DESIGN  ?= design.json
+OWN_VIEWS   ?= build/kmc/views
+OWN_WORK    ?= build/kmc/checks
+OWN_GDS      = $(patsubst %.odb,%.gds,$(abspath $(OWN_ODB)))
+
+# The whole sign-off run of release 1.0, both modes, then the hand-off
+# views and the project's own checks, then the same for the command error
+# ECO on release 1.0's final database. Every step runs even after a miss,
+# and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: | $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc || status=1; \
-	$(MAKE) --no-print-directory views || { echo "views: FAIL"; status=1; }; \
-	for check in scan-sim four-state clock-report pin-check targets view-check; do \
-	  KMC_VARIANT=$(FINAL_VARIANT) $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if $(MAKE) --no-print-directory command_error; then \
+	  $(MAKE) --no-print-directory command_error-signoff || status=1; \
+	  $(MAKE) --no-print-directory command_error-checks || status=1; \
+	else \
+	  echo "command_error ECO: FAIL"; status=1; \
+	fi; \
+	exit $$status
+
+OWN_CHECKS = views scan-sim four-state clock-report pin-check targets view-check
+own-checks:
+	@echo "own checks on $(OWN_ODB), sign-off $(OWN_SIGNOFF), work $(OWN_WORK)"
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -186,18 +211,19 @@ signoff: | $(FINAL_RESULTS)/6_final.gds
 # more at TT, from the files that sign-off names for the mode; their
 # hashes head the written file. The LEF abstract is drawn on the frozen L
 # of doc/kmc_pins.csv, because write_abstract_lef covers or copies the
-# notch.
-VIEWS_DIR := $(CURDIR)/build/kmc/views
+# notch. The GDS is the one beside the database.
+VIEWS_DIR     = $(abspath $(OWN_VIEWS))
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-VIEW_SDC_FILES = constraints/kmc_$(1).sdc constraints/kmc_flow.sdc
-views: | $(FINAL_RESULTS)/6_final.gds
+CONFIG_MODES  = python3 $(CURDIR)/scripts/config_modes.py $(OWN_CONFIG)
+views: | $(OWN_GDS)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/kmc.gds
-	for view in model:func:SS model:func:TT model:func:FF sdc:func:TT sdc:shift:TT; do \
+	cp $(OWN_GDS) $(VIEWS_DIR)/kmc.gds
+	modes=$$($(CONFIG_MODES)) || exit 1; \
+	for view in model:func:SS model:func:TT model:func:FF $$(printf 'sdc:%s:TT ' $$modes); do \
 	  kind=$${view%%:*}; rest=$${view#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
-	  files="$(call VIEW_SDC_FILES,func)"; [ $$mode = func ] || files="$(call VIEW_SDC_FILES,shift)"; \
+	  files=$$($(CONFIG_MODES) $$mode) || exit 1; \
 	  VIEW_KIND=$$kind VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) \
-	    VIEW_ODB=$(FINAL_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	    VIEW_ODB=$(abspath $(OWN_ODB)) FLOW_HOME=$(FLOW_HOME) \
 	    VIEW_SDC="$$(for f in $$files; do printf '%s ' $(CURDIR)/$$f; done)" \
 	    openroad -exit -no_splash -no_init $(CURDIR)/flow/views.tcl \
 	    > $(VIEWS_DIR)/views_$${kind}_$${mode}_$$corner.log 2>&1 || exit 1; \
@@ -210,16 +236,16 @@ views: | $(FINAL_RESULTS)/6_final.gds
 	  fi; \
 	done
 	openroad -python -exit -no_init $(CURDIR)/scripts/abstract_lef.py -- \
-	  $(FINAL_RESULTS)/6_final.odb $(CURDIR)/doc/kmc_pins.csv $(VIEW_TECH_LEF) \
+	  $(abspath $(OWN_ODB)) $(CURDIR)/doc/kmc_pins.csv $(VIEW_TECH_LEF) \
 	  $(VIEWS_DIR)/kmc.lef > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -3 $(VIEWS_DIR)/abstract.log; exit 1; }
 	grep "^wrote" $(VIEWS_DIR)/abstract.log
 
-# The views against the frozen outline and pins, the GDS boundary and the
-# block's own timing at each corner
+# The views against the frozen outline and pins, the GDS boundary, the
+# block's own timing at each corner (mode func of the configuration), and
+# the netlist and constraints of the sign-off run
 VIEW_CHECK = $(PYTHON_EXE) $(CURDIR)/scripts/check_views.py --table $(CURDIR)/doc/kmc_pins.csv \
-             --flow-home $(FLOW_HOME) --odb $(FINAL_RESULTS)/6_final.odb \
-             --sdc "$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
-             --config $(CURDIR)/$(SIGNOFF_CONFIG) --signoff-dir $(abspath $(SIGNOFF_OUT))/kmc
+             --flow-home $(FLOW_HOME) --odb $(abspath $(OWN_ODB)) \
+             --config $(abspath $(OWN_CONFIG)) --signoff-dir $(abspath $(OWN_SIGNOFF))
 view-check:
 	$(VIEW_CHECK) $(VIEWS_DIR)
 
@@ -269,23 +295,30 @@ route-picture: | $(FINAL_RESULTS)/6_final.gds
 .PHONY: four-state scan-sim clock-report targets pin-table pin-check pin-check-faults
 
 four-state:
-	scripts/four_state.sh
+	scripts/four_state.sh --design $(OWN_DESIGN) --work $(OWN_WORK)/four_state
 
-# SCAN_ARGS='--break-chain 3' or '--skip-flop 8' must make it fail
+# The chain report of OWN_ODB's own placement must give every chain the
+# length traced in the database.
+# SCAN_ARGS='--break-chain 3' or '--skip-flop 8' must make it fail.
 SCAN_ARGS ?=
 scan-sim:
-	KMC_VARIANT=$(FINAL_VARIANT) python3 scripts/scan_shift.py $(SCAN_ARGS)
+	python3 scripts/scan_shift.py --odb $(OWN_ODB) --chain-report $(OWN_CHAINS) \
+	  --work $(OWN_WORK)/scan $(SCAN_ARGS)
 
-# CLOCK_ARGS=--placement-only before the tree is built. After a sign-off
-# run the report reads its extraction, one SPEF a corner.
-CLOCK_ARGS ?= $(if $(wildcard $(SIGNOFF_OUT)/kmc/parasitics/SS.spef),--spef-dir $(SIGNOFF_OUT)/kmc/parasitics)
+# CLOCK_ARGS=--placement-only before the tree is built, with OWN_ODB set
+# to the placed database. After a sign-off run the report reads its
+# extraction, one SPEF a corner. Any sign-off folder but release 1.0's
+# must hold it, and release 1.0's falls back to the database's own SPEF
+# before its first sign-off run.
+CLOCK_SPEF  = $(if $(or $(wildcard $(OWN_SIGNOFF)/parasitics/SS.spef),$(filter-out $(SIGNOFF_OUT)/kmc,$(OWN_SIGNOFF))),--signoff-dir $(OWN_SIGNOFF))
+CLOCK_ARGS ?= $(CLOCK_SPEF)
 clock-report:
-	KMC_VARIANT=$(FINAL_VARIANT) FLOW_HOME=$(FLOW_HOME) scripts/clock_report.sh $(CLOCK_ARGS)
+	FLOW_HOME=$(FLOW_HOME) scripts/clock_report.sh --odb $(OWN_ODB) --work $(OWN_WORK)/clock $(CLOCK_ARGS)
 
 # Frozen outline and pin positions: pin-table writes doc/kmc_pins.csv from
 # the final database, pin-check fails if the database differs from it.
 PIN_TABLE = openroad -exit -no_splash -no_init -python scripts/pin_table.py -- \
-            $(FINAL_RESULTS)/6_final.odb
+            $(OWN_ODB)
 pin-table:
 	$(PIN_TABLE) doc/kmc_pins.csv
 
@@ -294,16 +327,18 @@ pin-check:
 
 # A moved pin must make the check fail
 pin-check-faults:
-	mkdir -p build/kmc/checks
-	sed 's/^rst,M5,[0-9.]*/rst,M5,1.000/' doc/kmc_pins.csv > build/kmc/checks/moved_pin.csv
-	@if $(PIN_TABLE) build/kmc/checks/moved_pin.csv --check > /dev/null 2>&1; then \
+	mkdir -p $(OWN_WORK)
+	sed 's/^rst,M5,[0-9.]*/rst,M5,1.000/' doc/kmc_pins.csv > $(OWN_WORK)/moved_pin.csv
+	@if $(PIN_TABLE) $(OWN_WORK)/moved_pin.csv --check > /dev/null 2>&1; then \
 	  echo "pin check passed with a moved pin"; exit 1; \
 	fi; echo "pin check failed as expected with a moved pin"
 
-# Reads the clock report and the bench log of a sign-off run
+# Reads the clock report in OWN_WORK and the bench log of the sign-off run
+# in OWN_SIGNOFF, and writes the table to OWN_WORK/targets.txt
 TARGETS_ARGS ?=
 targets:
-	python3 scripts/targets.py $(TARGETS_ARGS)
+	python3 scripts/targets.py --work $(OWN_WORK) --signoff-dir $(OWN_SIGNOFF) \
+	  --design $(OWN_DESIGN) $(TARGETS_ARGS)
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off
@@ -312,7 +347,7 @@ targets:
 SIGNOFF_CONFIG := signoff/kmc.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: bench mutants coverage early signoff ci ci-function ci-flow ci-early
+.PHONY: bench mutants coverage early signoff ci ci-function ci-command_error ci-flow ci-early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -331,10 +366,14 @@ early:
 # Continuous integration: function, flow through placement, early checks
 # ----------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early flow-check
+ci: ci-function ci-command_error ci-flow ci-early flow-check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+
+# The ECO's patch must still apply, and its bench pass on the copy.
+ci-command_error: command_error-src
+	signoff run $(CE_CONFIG) --only lock,design,bench,coverage,mutants --out $(CE_DIR)/ci
 
 ci-flow:
 	$(MAKE) synth floorplan place
@@ -353,3 +392,9 @@ picture:
 	openroad -exit -no_splash -no_init -python scripts/layout_boxes.py -- \
 	  $(PICTURE_ODB) build/kmc/layout_boxes.json
 	$(PYTHON_EXE) scripts/layout_picture.py build/kmc/layout_boxes.json $(PICTURE_PNG)
+
+# ----------------------------------------------------------------------------
+# ECOs on the release 1.0 database
+# ----------------------------------------------------------------------------
+
+include eco/command_error/command_error.mk

@@ -256,3 +256,120 @@ fix and the test or run that covers it.
      - The cases write registers 78 and 79 and the absent 80 and 127 by
        command, by ring and by W0.
      - Bench command and ring
+
+3. Command error ECO
+====================
+
+The command error flag of release 1.1 was reviewed before its patch was
+written, against the requirements, the specification and the change. The
+cases were worked at each reset alone in mid-traffic, back-to-back
+commands, a LAUNCH waiting behind a running kernel and ring reads while the
+flag changes, and through the way the ECO is built on the release 1.0
+database. Each finding is listed below with its fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A flag cleared at the LAUNCH is high only between a bad argument
+       and its LAUNCH, a few cycles, while the shadow loads the status word
+       once per round of five copies. Every ring read returns 0. With
+       LAUNCH A, code 0xD, LAUNCH B accepted while A runs, B clears the
+       flag before A halts.
+     - high
+     - Two registers. ``error_pending`` is set by an unassigned code and
+       cleared by ``rst`` and each accepted LAUNCH. ``command_error``
+       (bit 18) loads it at each accepted LAUNCH and holds until the next.
+     - Bench command_error (every case read through the ring after the
+       refresh bound)
+   * - 31
+     - Two LAUNCHes accepted less than a refresh bound apart: the second
+       overwrites bit 18 before any copy of the status word has carried the
+       first one's value, so the first window's error is never read.
+     - high
+     - None in the logic, as the change defines bit 18 per accepted
+       LAUNCH. The interface states that bit 18 is certain to be read only
+       when the next LAUNCH is accepted at least one refresh bound later.
+     - Bench command_error (back-to-back LAUNCHes, bit 18 of the second
+       window read after the bound)
+   * - 32
+     - A LAUNCH that waits behind a running kernel loads bit 18 at its
+       acceptance, while bits 16 and 17 change when it starts, so a copy in
+       between pairs the new kernel's flag with the old kernel's status.
+     - medium
+     - None in the logic. The interface states that bit 18 belongs to the
+       last LAUNCH accepted, which may still be waiting.
+     - Bench command_error (LAUNCH accepted while a kernel runs)
+   * - 33
+     - After a core reset, bit 31 of 0x80 falls before the first status
+       copy, which waits 48 cycles. For about 0.1 us bits 30:0 still read
+       the values from before the reset, bit 18 among them.
+     - low
+     - Stated in the KMC Interface, section 9, as for bits 16, 17 and 10:0
+       before the change.
+     - Not checked: the command_error run reads 0x80 only after the
+       refresh bound
+   * - 34
+     - ``ring_rst`` alone clears the shadows, so 0x80 reads bit 18 as 0
+       until the next status copy.
+     - low
+     - Stated in the KMC Interface, section 9.
+     - Not simulated
+   * - 35
+     - New cells in fill sites sit under other nets' M1 and M2 metal. A
+       route that kept every other wire ended with M2 shorts (run eco_2)
+       and spacing markers (run signoff_4).
+     - high
+     - The ECO's nets are routed in the database itself, where the router
+       may move the nets over and beside the new cells. Rerouted nets are
+       bounded at about four per added cell.
+     - ECO sign-off (routing, frozen, goal ``nets_rerouted``)
+   * - 36
+     - The flag's gates load ``cmd_in_valid`` and ``cmd_in_data[63:60]``.
+       An upsized driver is wider than its site and covered its neighbour
+       when locked in place (run clean_4), and freeing it to move breaks
+       the frozen placement.
+     - medium
+     - Repairs insert buffers in freed fill sites. A cell is resized only
+       where its larger footprint fits into fill beside it.
+     - ECO sign-off (frozen placement, goals ``cells_moved`` and
+       ``cells_resized``, placement, lvs)
+   * - 37
+     - The own checks read release 1.0's chain report, sign-off folder and
+       parasitics, so a chain one or two flops longer fails the scan check
+       and the view check judges the wrong database.
+     - medium
+     - The ECO writes its own chain report, and each own check is given
+       the database, chain report, parasitics and sign-off folder of its
+       configuration.
+     - Own checks on both databases in the release 1.1 run
+   * - 38
+     - Run clean_9 recorded the netlist digest but no checksum of its final
+       database, so a rebuild has nothing to compare with byte for byte.
+     - medium
+     - The rebuild is compared by netlist digest, record check and clock
+       table, and its database checksum is recorded for later runs.
+     - Release 1.1 run record
+   * - 39
+     - A clock leaf behind a clock gate (the write staging gates stand
+       beside the command port) clocks the flag only while that gate is
+       open, and scan shift still passes.
+     - medium
+     - The ECO takes the leaf of the ready register and stops unless it
+       reaches ``clk`` through buffers alone.
+     - ECO script, equivalence and gate simulation in the ECO sign-off
+   * - 40
+     - The bench cannot see bit 18: its checker requires bits 30:18 to be
+       zero, and no run reads 0x80 after an unassigned code, so bit 18
+       stuck at 0 survives.
+     - medium
+     - The patch carries bit 18 into the model and the checker, and the
+       command_error run reads it through the ring.
+     - Mutants on the patched RTL

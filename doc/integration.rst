@@ -11,6 +11,28 @@ top-right quadrant of the bounding box, holds the stream buffer block of
 the same core. The outline and every pin position are given in the KMC
 Specification, section 9.
 
+Two releases of the block exist, listed below. Release 1.1 is an ECO on
+the routed database of release 1.0 (KMC Command Error ECO), so its
+outline, pins, pin order, placement and clock tree are those of release
+1.0, with two registers and 15 gates added in fill sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Difference at the ports
+     - Views
+   * - 1.0
+     - Bit 18 of the status word (ring address 0x80) reads 0
+     - ``make own-checks`` (``build/kmc/views``)
+   * - 1.1
+     - Bit 18 is the command error flag (KMC Interface, section 7.3)
+     - ``make command_error-checks`` (``build/command_error/views``)
+
+The command port, its records and latencies, the broadcast, the ring
+packets and every other status bit are the same in both releases. Scan
+chain 0 holds two more flops in release 1.1.
+
 2. Views
 ========
 

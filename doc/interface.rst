@@ -172,7 +172,7 @@ below. Bits not named are ignored.
    * - other
      -
      -
-     - Accepted and discarded.
+     - Accepted and discarded. Sets the command error flag (section 7.3).
 
 The write pointer advances from half 0 to half 1 of the same word, and from
 half 1 to half 0 of the next word, wrapping from 2047 to 0. A UCODE_DATA
@@ -366,9 +366,27 @@ The ring addresses are listed below.
      - 0
 
 The status word holds the address of the last HALT word (bits 10:0), the
-running flag (bit 16), the condition overflow flag (bit 17) and, from the
-ring side, the core reset (bit 31, section 9). Writes to read-only
-addresses are answered and ignored.
+running flag (bit 16), the condition overflow flag (bit 17), the command
+error flag (bit 18) and, from the ring side, the core reset (bit 31,
+section 9). The other bits read 0. Writes to read-only addresses are
+answered and ignored.
+
+The command error flag tells whether a command with an unassigned code was
+accepted between the previous accepted LAUNCH (or the last core reset) and
+the last accepted LAUNCH. It is loaded at the edge that accepts a LAUNCH
+and stays steady until the next one, so it belongs to the last LAUNCH
+accepted at the port, which may still wait behind a running kernel while
+bits 16 and 17 still describe that kernel. An unassigned code accepted
+after the last LAUNCH counts towards the next one. The flag was added in
+release 1.1, and release 1.0 reads bit 18 as 0.
+
+Bit 18 reaches the shadow at least two core cycles and two ring cycles
+after the edge that accepts the LAUNCH, and at most one refresh bound
+(section 7.4) after it. The testbench measured 23.6 to 193.6 core cycles
+(27.7 to 227.6 ns) at 850 MHz and a 100 MHz ring clock. A read of 0x80 made
+a refresh bound after that edge is therefore certain to show the flag. A
+kernel whose LAUNCH is followed by the next accepted LAUNCH within the
+refresh bound may have its flag overwritten before any read sees it.
 
 7.4 Crossing to the core
 ------------------------
@@ -417,6 +435,9 @@ listed below.
      - It is queued (section 6).
    * - A HALT with the status queue full
      - The HALT word is held at issue until a record leaves.
+   * - Two LAUNCHes accepted within one refresh bound
+     - Bit 18 of the second may overwrite that of the first before a copy
+       of the status word carries it (section 7.3).
 
 9. Resets
 =========
@@ -447,8 +468,8 @@ below.
        reported.
    * - k+2 to m+2
      - Every unit holds its reset values: broadcast bits zero, scalar
-       registers zero, counters, flags and condition queue cleared. A
-       condition result at the pins is dropped.
+       registers zero, counters, flags (the command error flag too) and
+       condition queue cleared. A condition result at the pins is dropped.
    * - m+2
      - ``cmd_in_ready`` rises.
    * - m+3
@@ -472,10 +493,14 @@ k+2 to m+2), and it reaches ring reads through a two-stage ``ring_clk``
 synchronizer. The data held for a copy is not reset. From edge m+3, no new
 copy starts until the synchronized acknowledge is low and 48 core cycles
 (more than four ring cycles) have passed, so a shadow never takes bits of
-two copies.
+two copies. Until that first copy of the status word, about 0.1 us after
+bit 31 falls, bits 30:0 of 0x80 can still read their values from before
+the reset. A LAUNCH or an unassigned code transferred at edge k, which is
+lost, still moves the command error flag in cycles k and k+1.
 
 While ``ring_rst`` is high, the ring node drops all bytes, ``ring_out_valid``
-is low, and the shadows are cleared. A ring write that has not yet reached
+is low, and the shadows are cleared. After it, each shadow reads 0 until
+its next copy, within the refresh bound. A ring write that has not yet reached
 the core may be lost. A reset of either side can lose a ring write, but
 never creates or repeats one. The ring accepts bytes from the first cycle in
 which ``ring_rst`` is low.

@@ -17,6 +17,9 @@ core and its microcontroller), with a 40-bit instruction slot for each ALU
 
 The KMC is one flat level, ``kmc``, on ASAP7 at 850 MHz (period 1.176 ns).
 The ports and everything visible at them are given in the KMC Interface.
+Release 1.1 adds a command error flag (bit 18 of the status word) as an
+ECO on the routed database of release 1.0, described in the KMC Command
+Error ECO. This specification describes release 1.0 where the two differ.
 
 2. Units
 ========
@@ -561,7 +564,9 @@ banks.
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
 both clocks at 10 ns). Scan is full. Chains 0 to 7 hold the ``clk`` flops
 and chain 8 the ``ring_clk`` flops, stitched by placement. No chain ends on
-a synchronizer's first stage.
+a synchronizer's first stage. In release 1.1 the command error ECO stitches
+its two registers into the chain of the command port's ready register
+(chain 0), which holds two more flops.
 
 The reset tree is in the chains, so after shift its registers hold pattern
 data and the units can leave reset on different edges. ``rst`` must
@@ -846,6 +851,14 @@ KMC Interface, independently of the RTL. Its runs are listed below.
        header at k. Both broadcast copies are compared in every cycle. An
        idle reset after every register is written reads all of them back
        as zero
+   * - command_error
+     - Release 1.1 only, on the patched copy. Unassigned codes among a
+       kernel's arguments and microcode writes, then its LAUNCH, a clean
+       group after it, an unassigned code after the last LAUNCH, LAUNCHes
+       back to back and accepted while a kernel runs, ``rst`` alone in
+       mid-kernel and one- and two-edge pulses with commands around reset
+       entry. Every code 0x0 and 0x6 to 0xF is sent, and each flag value is
+       read through the ring after the refresh bound
 
 11.1 Mutants
 ------------

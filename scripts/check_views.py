@@ -3,10 +3,12 @@
 # ============================================================================
 #
 #   $PYTHON_EXE scripts/check_views.py VIEWS_DIR --table doc/kmc_pins.csv \
-#     --flow-home FLOW_HOME --odb 6_final.odb --sdc "FUNC.sdc FLOW.sdc" \
+#     --flow-home FLOW_HOME --odb 6_final.odb [--sdc "FUNC.sdc FLOW.sdc"] \
 #     --config signoff/kmc.toml --signoff-dir build/signoff/kmc \
 #     [--only lef,gds,liberty,timing,netlist,sdc] [--corners SS,TT,FF]
 #
+# timing: the block is timed with --sdc, by default the files that the
+# configuration names for mode func.
 # netlist: kmc.v is the netlist that the sign-off run read (layout/final.v).
 # sdc: each mode's kmc_MODE.sdc names, with their hashes, the files that
 # the configuration gives sign-off for the mode, and holds the same
@@ -24,9 +26,10 @@ import re
 import subprocess
 import sys
 import tempfile
-import tomllib
 
 import klayout.db as kdb
+
+from config_modes import ROOT, ConfigError, read_modes
 
 SECTIONS = ["lef", "gds", "liberty", "timing", "netlist", "sdc"]
 TOLERANCE_PS = 3.0
@@ -39,7 +42,7 @@ parser.add_argument("views")
 parser.add_argument("--table", required=True)
 parser.add_argument("--flow-home", required=True)
 parser.add_argument("--odb", required=True)
-parser.add_argument("--sdc", required=True)
+parser.add_argument("--sdc")
 parser.add_argument("--config", required=True)
 parser.add_argument("--signoff-dir", required=True)
 parser.add_argument("--only", default=",".join(SECTIONS))
@@ -82,6 +85,16 @@ for corner in corners:
         fail("options", f"unknown corner {corner}")
 if "timing" in sections and "liberty" not in sections:
     fail("options", "timing needs the liberty section")
+if "timing" in sections and options.sdc is None:
+    try:
+        files = dict(read_modes(options.config)).get("func")
+    except ConfigError as error:
+        files = None
+        fail("options", f"no --sdc, and {error}")
+    if files:
+        options.sdc = " ".join(str(ROOT / name) for name in files)
+    elif not misses:
+        fail("options", f"no --sdc, and {options.config} has no mode func")
 if misses:
     finish()
 
@@ -731,16 +744,13 @@ def clock_period(entries):
 
 def check_sdc():
     try:
-        with open(options.config, "rb") as handle:
-            modes = tomllib.load(handle).get("mode", [])
-    except (OSError, tomllib.TOMLDecodeError) as error:
+        modes = read_modes(options.config)
+    except ConfigError as error:
         fail("sdc", f"cannot read the modes of {options.config}: {error}")
         return
     if not modes:
         fail("sdc", f"{options.config} names no mode")
-    root = os.path.dirname(os.path.dirname(os.path.abspath(options.config)))
-    for mode in modes:
-        name, files = mode.get("name"), mode.get("sdc", [])
+    for name, files in modes:
         path = os.path.join(options.views, f"kmc_{name}.sdc")
         text = read_text(path, "sdc")
         if text is None:
@@ -750,7 +760,7 @@ def check_sdc():
             fail("sdc", f"kmc_{name}.sdc was written from {[s for s, _ in sources]}, "
                         f"sign-off reads {files}")
         for source, written in sources:
-            current = digest(os.path.join(root, source), "sdc")
+            current = digest(os.path.join(ROOT, source), "sdc")
             if current is not None and current != written:
                 fail("sdc", f"kmc_{name}.sdc: {source} has changed since the view was written")
         effective = os.path.join(options.signoff_dir, "timing", name, "TT", "effective.sdc")

@@ -21,10 +21,13 @@ while [ $# -gt 0 ]; do
     --odb) ODB=$2; shift 2 ;;
     --spef) SPEF=$2; shift 2 ;;
     --spef-dir) SPEF_DIR=$2; shift 2 ;;
+    --signoff-dir) SPEF_DIR=$2/parasitics; shift 2 ;;
     --placement-only) CORNERS=""; shift ;;
+    --work) REPORT=$2/clock_report.txt; shift 2 ;;
     --report) REPORT=$2; shift 2 ;;
     --groups) GROUP_TABLE=$2; shift 2 ;;
-    *) echo "usage: $0 [--odb FILE] [--spef FILE | --spef-dir DIR] [--placement-only] [--report FILE] [--groups FILE]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--odb FILE] [--spef FILE | --spef-dir DIR | --signoff-dir DIR] [--placement-only]" \
+            "[--work DIR | --report FILE] [--groups FILE]" >&2; exit 2 ;;
   esac
 done
 

@@ -7,17 +7,23 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 WORK=${WORK:-$ROOT/build/kmc/checks/four_state}
+DESIGN=$ROOT/design.json
 PLUSARGS=()
 
-case "${1:-}" in
-  "") ;;
-  --no-reset) PLUSARGS+=(+no_reset) ;;
-  *) echo "usage: $0 [--no-reset]" >&2; exit 2 ;;
-esac
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --no-reset) PLUSARGS+=(+no_reset); shift ;;
+    --design) DESIGN=$2; shift 2 ;;
+    --work) WORK=$2; shift 2 ;;
+    *) echo "usage: $0 [--design FILE] [--work DIR] [--no-reset]" >&2; exit 2 ;;
+  esac
+done
 
 for tool in yosys iverilog vvp python3; do
   command -v "$tool" >/dev/null || { echo "FOUR-STATE FAIL: missing tool $tool"; exit 1; }
 done
+[ -f "$DESIGN" ] || { echo "FOUR-STATE FAIL: no design file $DESIGN"; exit 1; }
+DESIGN=$(realpath "$DESIGN")
 mkdir -p "$WORK"
 cd "$WORK"
 
@@ -45,14 +51,28 @@ sed '/^\s*specify/,/endspecify/d' \
 # Elaboration
 # ----------------------------------------------------------------------------
 
+# The design's files are named from the project root, wherever the design
+# file stands. They are passed on as real paths, because slang folds a
+# "build/.." lexically and build may be a link.
+if ! LISTED=$(python3 -c '
+import json, os, sys
+files = json.load(open(sys.argv[1]))["files"]
+if not files:
+    sys.exit("no files")
+for name in files:
+    path = os.path.join(sys.argv[2], name)
+    if not os.path.isfile(path):
+        sys.exit(f"no file {name}")
+    print(os.path.realpath(path))' "$DESIGN" "$ROOT" 2>&1); then
+  echo "FOUR-STATE FAIL: $DESIGN: ${LISTED##*$'\n'}"
+  exit 1
+fi
+mapfile -t SOURCES <<< "$LISTED"
+echo "design $DESIGN, ${#SOURCES[@]} files"
+
 # Icarus 13 aborts on part selects of struct fields in unpacked arrays
 # (kmc_fetch), so the RTL is elaborated by slang and written out as plain
 # Verilog processes, without optimization.
-mapfile -t SOURCES < <(python3 -c '
-import json, sys
-for name in json.load(open(sys.argv[1]))["files"]:
-    print(sys.argv[2] + "/" + name)' "$ROOT/design.json" "$ROOT")
-
 yosys -q -l elaborate.log -p "
   read_verilog -lib icg_model.v fakeram_256x128.v
   read_slang --top kmc ${SOURCES[*]}

@@ -119,11 +119,16 @@ def read_trace(path):
 def read_flow_report(path):
     if not path.exists():
         sys.exit(f"SCAN FAIL: missing chain report {path}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split()[:3] != ["chain", "flops", "clock"]:
+        sys.exit(f"SCAN FAIL: {path} has no chain report header")
     lengths = {}
-    for line in path.read_text().splitlines()[1:]:
+    for line in lines[1:]:
         match = re.match(r"(\d+)\s+(\d+)\s+(\S+)\s", line)
         if not match:
             sys.exit(f"SCAN FAIL: unparsed chain report line '{line}'")
+        if int(match.group(1)) in lengths:
+            sys.exit(f"SCAN FAIL: chain {match.group(1)} twice in {path}")
         lengths[int(match.group(1))] = int(match.group(2))
     return lengths
 
@@ -159,6 +164,7 @@ def main():
     work = args.work
     work.mkdir(parents=True, exist_ok=True)
     print(f"database {database}")
+    print(f"chain report {args.chain_report}")
 
     # Netlist and chain trace
     fault = ""

@@ -13,8 +13,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-CLOCK_REPORT = ROOT / "build/kmc/checks/clock/clock_report.txt"
-BENCH_LOGS = "build/signoff/*/bench/run.test=branches.log"
 BRANCH_LIMIT = 7
 
 ITEMS = (
@@ -70,7 +68,7 @@ def read_clock_report(path):
 # Branch latency from the bench
 # ----------------------------------------------------------------------------
 
-def run_bench(work):
+def run_bench(work, design_file):
     # The kit's SRAM model ORs each write into the stored word, so the
     # run-time copy writes plainly. The ICG model is written here too.
     work.mkdir(parents=True, exist_ok=True)
@@ -84,8 +82,15 @@ def run_bench(work):
         "  assign GCLK = CLK & enable_latch;\n"
         "endmodule\n")
 
-    design = json.loads((ROOT / "design.json").read_text())
-    sources = [str(ROOT / name) for name in design["files"] + design["bench"]["files"]]
+    try:
+        design = json.loads(design_file.read_text())
+        sources = [str(ROOT / name) for name in design["files"] + design["bench"]["files"]]
+    except (OSError, ValueError, KeyError) as error:
+        return work / "run.test=branches.log", f"no design ({error})"
+    missing = [name for name in sources if not Path(name).is_file()]
+    if missing:
+        return work / "run.test=branches.log", f"no file {missing[0]}"
+
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--timescale", design["bench"]["timescale"], "--top-module", design["bench"]["top"],
              "--Mdir", str(work / "obj"), "-o", "bench", "-j", "4",
@@ -118,11 +123,17 @@ def read_branch_latency(log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--clock-report", type=Path, default=CLOCK_REPORT)
-    parser.add_argument("--bench-log", type=Path)
+    parser.add_argument("--work", type=Path, default=ROOT / "build/kmc/checks")
+    parser.add_argument("--signoff-dir", type=Path, default=ROOT / "build/signoff/kmc")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
+    parser.add_argument("--clock-report", type=Path,
+                        help="default: clock/clock_report.txt in the work folder")
+    parser.add_argument("--bench-log", type=Path,
+                        help="default: bench/run.test=branches.log in the sign-off folder")
     parser.add_argument("--run-bench", action="store_true",
                         help="run the branches bench here instead of reading a log")
     args = parser.parse_args()
+    args.clock_report = args.clock_report or args.work / "clock/clock_report.txt"
 
     table = []
     rows, problem = read_clock_report(args.clock_report)
@@ -135,26 +146,28 @@ def main():
         else:
             table.append((name, "-", problem or "not in report", "FAIL", args.clock_report))
 
-    # Newest branches run of any sign-off output folder
-    logs = sorted(ROOT.glob(BENCH_LOGS), key=lambda path: path.stat().st_mtime)
-    log = args.bench_log or (logs[-1] if logs else ROOT / BENCH_LOGS)
+    # Branches run of the judged sign-off folder
+    log = args.bench_log or args.signoff_dir / "bench/run.test=branches.log"
     problem = None
     if args.run_bench:
-        log, problem = run_bench(ROOT / "build/kmc/checks/bench")
+        log, problem = run_bench(args.work / "bench", args.design)
     latency, problem = (None, problem) if problem else read_branch_latency(log)
     table.append(("branch latency cycles", f"at most {BRANCH_LIMIT}",
                   problem or str(latency), judge(latency, f"at most {BRANCH_LIMIT}"), log))
 
-    print(f"{'target':<26}{'limit':<18}{'measured':<14}{'verdict':<9}source")
+    lines = [f"{'target':<26}{'limit':<18}{'measured':<14}{'verdict':<9}source"]
     for name, limit, measured, verdict, source in table:
         try:
-            source = Path(source).relative_to(ROOT)
+            source = Path(os.path.abspath(source)).relative_to(ROOT)
         except ValueError:
             pass
-        print(f"{name:<26}{limit:<18}{measured:<14}{verdict:<9}{source}")
-
+        lines.append(f"{name:<26}{limit:<18}{measured:<14}{verdict:<9}{source}")
     misses = sum(row[3] != "pass" for row in table)
-    print(f"TARGETS {'FAIL' if misses else 'PASS'}: {len(table) - misses} of {len(table)} met")
+    lines.append(f"TARGETS {'FAIL' if misses else 'PASS'}: {len(table) - misses} of {len(table)} met")
+
+    print("\n".join(lines))
+    args.work.mkdir(parents=True, exist_ok=True)
+    (args.work / "targets.txt").write_text("\n".join(lines) + "\n")
     return 1 if misses else 0
 
 

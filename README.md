@@ -97,8 +97,9 @@ markers at their neighbours' pins that the round's incremental route
 could not clear. Commit `f4b9248` puts the round back as in release 1.0,
 so the RTL, constraints and flow at the head of `main` are release
 1.0's; since release 1.0 only documents, run records, the emptied
-`signoff/pending` and the default file of `make route-picture` have
-changed. A wider margin set before detailed routing, where the full
+`signoff/pending`, the default file of `make route-picture` and the own
+checks' file options (`make own-checks`, release 1.0's files by default)
+have changed. A wider margin set before detailed routing, where the full
 router takes the buffers, was not run.
 
 ### RTL freeze
@@ -129,7 +130,8 @@ targets:
 | `make flow-check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make cts grt route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Builds what is missing, through the repair chain (`FINAL_VARIANT=eco`, the default; `FINAL_VARIANT=base` stops at the routed database), runs `signoff run signoff/kmc.toml` (both modes, every group), then `make views`, `scan-sim`, `four-state`, `clock-report`, `pin-check`, `targets` and `view-check`; fails if any of them failed |
+| `make signoff` | Builds what is missing, through the repair chain (`FINAL_VARIANT=eco`, the default; `FINAL_VARIANT=base` stops at the routed database), runs `signoff run signoff/kmc.toml` (both modes, every group), then `make own-checks`; fails if any of them failed |
+| `make own-checks` | `make views`, `scan-sim`, `four-state`, `clock-report`, `pin-check`, `targets` and `view-check` on the files named by the `OWN_` variables, each one even after a miss; fails if any of them failed |
 | `make vt-swap` | Threshold-voltage swap on the routed database, as variant `vt` (no wire changes) |
 | `make eco` | Repair round (slew, with routed nets split where the wire sets the slew; setup and hold; unless `ECO_STEPS` leaves some out; port buffers named in `ECO_PORT_BUFFERS`), as variant `eco`: the touched nets are routed with every other wire held (`ECO_ROUTE=held`, the default) or in the database itself (`ECO_ROUTE=incremental`, which the chain uses) |
 | `make pin-table pin-check pin-check-faults` | Frozen pin table: write, compare, and fail on a moved pin |
@@ -140,6 +142,26 @@ targets:
 | `scripts/clock_report.sh --odb .../5_1_grt.odb` | Clock report on the global-route database and that stage's parasitics, before detailed routing, with its table by sink group (`--groups FILE`) |
 | `scripts/clock_probe.tcl` | Global route of a tree database and its clock groups at SS, with or without the tree's non-default rules (usage in its header) |
 | `make route-picture` | Picture of the routed GDS |
+
+The own checks judge release 1.0's files unless the `OWN_` make variables
+name those of another configuration, such as an ECO with its own sign-off
+configuration and final database. Each configuration needs its own views
+and work folder, so that neither run overwrites the other's results. The
+variables and their defaults are listed below.
+
+| Variable | Names | Default |
+|---|---|---|
+| `OWN_ODB` | Final database; the views take the GDS beside it | `build/kmc/flow/results/asap7/kmc/$(FINAL_VARIANT)/6_final.odb` |
+| `OWN_CHAINS` | Chain report of that database, as `flow/scan_stitch.tcl` writes it | `build/kmc/flow/reports/asap7/kmc/base/scan_chains.txt` |
+| `OWN_SIGNOFF` | Sign-off output folder (parasitics, netlist, effective SDC, bench logs) | `build/signoff/kmc` |
+| `OWN_CONFIG` | Sign-off configuration, whose modes name the SDC files of the views | `signoff/kmc.toml` |
+| `OWN_DESIGN` | Design file whose RTL the four-state run elaborates (paths from the project root) | `design.json` |
+| `OWN_VIEWS` | Hand-off views | `build/kmc/views` |
+| `OWN_WORK` | Check outputs (`scan/`, `four_state/`, `clock/`, `targets.txt`) | `build/kmc/checks` |
+
+Any sign-off folder but release 1.0's must hold its parasitics, since the
+clock report reads them. Release 1.0's own folder may lack them before its
+first sign-off run, and the report then reads the database's SPEF.
 
 ## Repository
 
