@@ -57,12 +57,15 @@ command_error-synth: $(CE_RESULTS)/1_2_yosys.v
 
 # The start is the final database of release 1.0 (FINAL_RESULTS). Only the
 # new cells' nets and the nets that the router must move are routed again.
+# The route runs at the repair round's 8 threads: at 12 the router reported
+# 2.18 million markers against unchanged wires and then crashed (run
+# command_error_1).
 $(CE_RESULTS)/6_final.gds: $(CE_RESULTS)/1_2_yosys.v $(CE_SCRIPT) | $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(CE_LOGS) $(CE_REPORTS)
 	ECO_IN=$(FINAL_RESULTS) ECO_DB=6_final.odb ECO_OUT=$(CE_RESULTS) ECO_CHAINS_IN=$(BASE_CHAINS) \
 	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
 	  FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_splash -threads $(ROUTE_CORES) $(CE_SCRIPT) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CE_SCRIPT) \
 	  2>&1 | tee $(CE_LOGS)/6_command_error.log
 	cp $(CE_RESULTS)/scan_chains.txt $(CE_REPORTS)/scan_chains.txt
 	$(MAKE) FLOW_VARIANT=$(CE_VARIANT) flow-do-6_report flow-do-gds
