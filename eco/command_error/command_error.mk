@@ -57,12 +57,17 @@ command_error-synth: $(CE_RESULTS)/1_2_yosys.v
 
 # The start is the final database of release 1.0 (FINAL_RESULTS). Only the
 # new cells' nets and the nets that the router must move are routed again.
-# The route runs at the repair round's 8 threads: at 12 the router reported
-# 2.18 million markers against unchanged wires and then crashed (run
-# command_error_1).
+# The session reads the parasitics of release 1.0's sign-off run. Without
+# them it extracts the routed database itself, and the router then reported
+# 2.18 million markers against unchanged wires and crashed (runs
+# command_error_1 and command_error_2). The route runs at the repair
+# round's 8 threads.
+RELEASE_SPEF = $(SIGNOFF_OUT)/kmc/parasitics
 $(CE_RESULTS)/6_final.gds: $(CE_RESULTS)/1_2_yosys.v $(CE_SCRIPT) | $(FINAL_RESULTS)/6_final.gds
+	test -f $(RELEASE_SPEF)/SS.spef -a -f $(RELEASE_SPEF)/FF.spef
 	mkdir -p $(CE_LOGS) $(CE_REPORTS)
 	ECO_IN=$(FINAL_RESULTS) ECO_DB=6_final.odb ECO_OUT=$(CE_RESULTS) ECO_CHAINS_IN=$(BASE_CHAINS) \
+	  ECO_SPEF_SLOW=$(RELEASE_SPEF)/SS.spef ECO_SPEF_FAST=$(RELEASE_SPEF)/FF.spef \
 	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CE_SCRIPT) \
