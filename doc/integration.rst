@@ -31,7 +31,10 @@ outline, pins, pin order, placement and clock tree are those of release
 
 The command port, its records and latencies, the broadcast, the ring
 packets and every other status bit are the same in both releases. Scan
-chain 0 holds two more flops in release 1.1.
+chain 0 holds two more flops in release 1.1 (705), so a shift takes 801
+cycles. The clock latencies, skews and power of sections 3 and 5 hold for
+both: run command_error_3 measured the same clock figures at every corner
+and 61.08 mW against 61.07 mW.
 
 2. Views
 ========

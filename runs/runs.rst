@@ -336,6 +336,38 @@ cells. The runs are listed below.
      - 167 router markers (trial eco_10a)
      - not measured
      - 2026-12-22, 159c7a7; trials at 03f132f, 0b796a7, fc2a1cc
+   * - clean_11
+     - release 1.0 rebuilt: one ``make signoff`` from an empty build
+       folder, final database equal byte for byte to the reference,
+       SIGNOFF PASS, every own check passes
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,946
+     - 2026-12-22, 85faa02
+   * - command_error_1, command_error_2
+     - command error ECO on clean_11's database with extraction in the
+       session; the router reported 2.18 million markers against
+       unchanged wires and crashed (1) or was stopped (2)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2,182,003 router markers after iteration 0
+     - not measured
+     - 2026-12-23, 10a4848 and 1bdcb26
+   * - command_error_3
+     - release 1.1: the ECO with release 1.0's sign-off parasitics read;
+       SIGNOFF PASS of the ECO configuration, every own check passes
+     - +25.7
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,948
+     - 2026-12-23, d4b45c4
 
 2. Records
 ==========
@@ -403,3 +435,10 @@ Each run that decided something has a record of its own, listed below.
      - A 12 ps hold margin in the repair round is not kept: its 809 hold
        buffers leave 167 router markers at their neighbours' pins that
        the round's incremental route cannot clear
+   * - ``clean_11.rst``
+     - Release 1.0 rebuilds byte for byte from an empty folder; its
+       checksum is the reference for later rebuilds
+   * - ``command_error.rst``
+     - The command error ECO routes clean only with the sign-off
+       parasitics read into its session; release 1.1 signs off PASS (runs
+       command_error_1 to 3)

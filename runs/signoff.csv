@@ -14,3 +14,18 @@ kmc,setup_slack_ns,0.025516
 kmc,synth_cells,39683
 kmc,timed_endpoints,29382
 kmc,wire_length_um,707490
+kmc_command_error,bench_broadcasts_per_cycle,1
+kmc_command_error,broadcast_rate_mhz,850.34
+kmc_command_error,cell_area_um2,5948.03
+kmc_command_error,core_area_um2,69149.8
+kmc_command_error,die_area_um2,69741.4
+kmc_command_error,excepted_endpoints,812
+kmc_command_error,exceptions,6
+kmc_command_error,hold_slack_ns,0.005041
+kmc_command_error,max_delays_ns,11.176
+kmc_command_error,period_ns,1.176
+kmc_command_error,power_mw,61.0797
+kmc_command_error,setup_slack_ns,0.025677
+kmc_command_error,synth_cells,39346
+kmc_command_error,timed_endpoints,29390
+kmc_command_error,wire_length_um,707706

@@ -8,99 +8,111 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 at 850 MHz with an L-shaped outline, instanced eight
 times on the die.
 
-![Routed layout](runs/clean_9.png)
+Release 1.1 adds a command error flag, bit 18 of the status word, as an
+ECO on the routed database of release 1.0.
 
-The routed layout of release run `clean_9` is shown above (signal layers
-M2 to M7 of the final GDS, `make route-picture`): the SRAM banks stand in
-the two arms and the corner square, and the notch (top right), which
-holds the stream buffer block, is empty.
+![Routed layout](runs/command_error_3.png)
 
-## Status: release 1.0
+The routed layout of release 1.1 (run `command_error_3`, signal layers M2
+to M7 of its final GDS) is shown above: the SRAM banks stand in the two
+arms and the corner square, and the notch (top right), which holds the
+stream buffer block, is empty. The ECO's 17 cells stand beside the command
+port logic and the ring's held copy, at x 70 to 97 um, y 103 to 113 um.
 
-Release 1.0 is commit `5efc6e8` (RTL, constraints, flow and checks); the
-records of its release run are in commits `5893b28` (recorded figures,
-empty `signoff/pending`) and `67727bc` (run record, picture, clock
-table, integration figures). The block is **signed off**: sign-off gives
-**SIGNOFF PASS** on the final database of run `clean_9`, in both modes
-with the locked limits compared, and every one of the project's own
-checks passes. `signoff/pending` is empty.
+## Status: release 1.1
 
-Run `clean_9` is a clone of commit `5efc6e8` built by one unbroken
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder (8
-threads, 12 in detailed routing; 66 min): sign-off PASS (28 groups), then
-`make views`, scan shift, four-state, clock report, pin check, targets
-(20 of 20) and view check all PASS, and `make signoff` exited 0. Then
-`signoff run signoff/kmc.toml -D variant=eco --release` on the same
-database, with the recorded figures, gave **SIGNOFF PASS** (29 groups,
-record 17 of 17). The record is `runs/clean_9.rst`; run `clean_8`, at
-the commit before, gave the same figures. The figures below come from
-run `clean_9`.
+Release 1.1 is the commit that holds this README: the ECO's patch,
+script, sign-off configuration and records, on top of release 1.0's RTL,
+constraints and flow, which are unchanged and locked. Release 1.0 is
+commit `5893b28`. An earlier version of this README named `5efc6e8`, but at
+that commit `signoff/pending` still listed two own-check misses, and the
+release bar passed only with the recorded figures and the empty list of
+`5893b28`, whose RTL, constraints and flow equal those of `5efc6e8`.
 
-| Target | Limit | Run `clean_9` |
+Both releases are **signed off**. Run `clean_11` rebuilt release 1.0 from
+an empty build folder (`make signoff` at `85faa02`, release 1.0's flow):
+its final database equals, byte for byte, the reference that a clean
+`make signoff` of `85faa02` gave before (sha256 `ca1e8721...7bbc`), the
+netlist view's digest (`d92da99cf6634618`) and the clock table by sink
+group equal run `clean_9`'s, and sign-off gave **SIGNOFF PASS** (29
+groups, record 17 of 17) with every own check passing
+(`runs/clean_11.rst`). Run `command_error_3` is the ECO on that database
+(`make command_error`, then `make command_error-signoff
+SIGNOFF_FLAGS=--record` and `make command_error-checks`): **SIGNOFF PASS
+kmc_command_error** (29 groups, lock, frozen and goals among them), and
+every own check on the ECO's database passes (`runs/command_error.rst`).
+RELEASE_LINE
+
+The change at the ports is bit 18 of the status word (ring address
+0x80), which release 1.0 reads as 0 (KMC Interface, section 7.3). Scan
+chain 0 holds 705 flops instead of 703. The outline, pins, pin order,
+placement and clock tree of release 1.0 are kept, with the two new
+registers as new sinks. The ECO's own figures, from the frozen check of
+run `command_error_3`, are listed below with their bounds from the KMC
+Command Error ECO, section 7.
+
+| ECO figure | Bound | Run `command_error_3` |
 |---|---|---|
-| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s (bench) |
-| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles (bench `branches`) |
-| Setup, all modes and corners | slack >= 0 | +25.5 ps SS, +174.7 TT, +246.0 FF (mode `func`) |
-| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF |
-| Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass |
-| DRC, LVS, routing | clean | DRC deck clean (258 rules); LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules |
-| Static IR drop | at most 3% per rail | 1.55% VDD, 1.56% VSS, 90 feed points a rail on M9 |
-| Power at 850 MHz, workload | figure only | 61.1 mW (estimate: 52.3 mW of it is the SRAMs' typical-only view) |
-| Outline and pins | equal to the frozen table | bounding box 349.056 x 199.800 um (69,741 um2), L polygon die, 720 pins (pin-check) |
-| Placed standard cells | about 47,000 (own band +/- 10%) | 46,623 after the tree and repairs, taps and fill aside (clock report) |
-| Core clock insertion delay | at most 350 ps | 333.2 ps SS, 244.1 TT, 197.6 FF (clock report) |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 ps SS, 30.9 TT, 27.4 FF (clock report) |
-| Skew split: SRAM lead over the flops' mean | 0 to 35 ps | 14.7 SS, 5.2 TT, 0.2 FF |
-| Skew split: late flop spread | at most 30 ps | 23.2 SS, 16.1 TT, 16.6 FF |
-| Skew split: SRAM pins' spread | at most 12 ps | 11.8 SS, 9.6 TT, 10.3 FF |
-| Hold buffers | under 10% of cell area | 4.79% (clock report) |
-| SLVT share | at most 32% of cells | 17.0% (clock report) |
-| Scan shift through all nine chains | every chain intact | 9 chains, 800 shift cycles, pass (scan-sim) |
-| Four-state run, outputs after reset | none unknown | pass with `rst` one and three cycles long (four-state) |
-| Hand-off views | equal to the block | LEF, GDS boundary, Liberty corners, netlist and SDC pass; models within 0.04 ps of the block at every corner (view-check) |
-| Bench coverage | 90% of lines and branches | 100% of lines and branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two known survivors, KMC Specification, section 11.1) |
+| Cells added | at most 20 | 17 (2 registers, 15 gates), in freed fill sites |
+| Cells removed, resized, moved | 0 | 0, 0, 0 |
+| Nets rerouted | at most 68 | 40 |
+| Equivalence with the patched synthesis | proved | 5,893 registers and 589 outputs |
+
+The targets are listed below for both releases.
+
+| Target | Limit | Release 1.0 (run `clean_11`) | Release 1.1 (run `command_error_3`) |
+|---|---|---|---|
+| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
+| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles (bench `branches`) | 6 cycles |
+| Setup, all modes and corners | slack >= 0 | +25.5 ps SS, +174.7 TT, +246.0 FF | +25.7 ps SS, +172.1 TT, +245.9 FF |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +10.8 ps SS, +8.7 TT, +5.0 FF |
+| Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass |
+| DRC, LVS, routing | clean | DRC deck clean; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | the same |
+| Static IR drop | at most 3% per rail | 1.56% | 1.56% |
+| Power at 850 MHz, workload | figure only | 61.07 mW (estimate: 52.25 mW of it is the SRAMs' typical-only view) | 61.08 mW (estimate, as before) |
+| Outline and pins | equal to the frozen table | 349.056 x 199.800 um, L polygon die, 720 pins (pin-check) | equal (pin-check, frozen) |
+| Placed standard cells | about 47,000 (own band +/- 10%) | 46,623 | 46,640 |
+| Core clock insertion delay | at most 350 ps | 333.2 ps SS, 244.1 TT, 197.6 FF (clock report) | 333.2 ps SS, 244.1 TT, 197.6 FF |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 ps SS, 30.9 TT, 27.4 FF | 49.7 ps SS, 30.9 TT, 27.4 FF |
+| Skew split: SRAM lead over the flops' mean | 0 to 35 ps | 14.7 SS, 5.2 TT, 0.2 FF | 14.7 SS, 5.2 TT, 0.2 FF |
+| Skew split: late flop spread | at most 30 ps | 23.2 SS, 16.1 TT, 16.6 FF | 23.2 SS, 16.1 TT, 16.6 FF |
+| Skew split: SRAM pins' spread | at most 12 ps | 11.8 SS, 9.6 TT, 10.3 FF | 11.8 SS, 9.6 TT, 10.3 FF |
+| Hold buffers | under 10% of cell area | 4.79% | 4.79% |
+| SLVT share | at most 32% of cells | 17.0% | 17.0% |
+| Scan shift through all nine chains | every chain intact | 9 chains, 800 shift cycles | 9 chains, 801 shift cycles (chain 0 705 flops, from the ECO's chain report) |
+| Four-state run, outputs after reset | none unknown | pass (`rst` one and three cycles) | pass, on the patched RTL |
+| Hand-off views | equal to the block | pass (view-check) | VIEW_ECO |
+| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% (eight runs, `command_error` among them) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two known survivors) |
 
 Every figure on a path through an SRAM rests on its typical-only view, so
-timing and power there are estimates. The clock report reads the
-sign-off run's own extraction, one SPEF a corner;
-`runs/clean_9_clock_groups.csv` is its table by sink group (generated by
-`scripts/clock_report.sh`). `runs/signoff.csv` holds run clean_9's
-figures. The skew split is derived in the KMC Specification, section 10.
+timing and power there are estimates. The clock report reads each sign-off
+run's own extraction, one SPEF a corner; `runs/clean_9_clock_groups.csv`
+is release 1.0's table by sink group, which run `clean_11` repeated, and
+`runs/command_error_3_clock_groups.csv` is release 1.1's (both generated by
+`scripts/clock_report.sh`). `runs/signoff.csv` holds the recorded figures
+of both configurations. The skew split is derived in the KMC
+Specification, section 10.
 
-Closed: specification, interface and review table, with the review of
-the closure changes (KMC Design Review, section 2); RTL at full size with
-a registered reset tree of equal depth and `SCALAR_REGS` = 80; the
-testbench's seven runs with the reset probes, coverage and mutants;
-constraints by mode; the L as a polygon die with the core inset at the
-notch edges; placement, scan, a clock tree whose gates are placed beside
-their registers and whose SRAM banks are balanced against their own mean;
-port buffers at their pins; routing with zero violations, fill and GDS;
-setup, hold, slew and capacitance at every corner in both modes; the
-requirement's clock, size, hold-buffer and SLVT targets; hand-off views
-built by `make views` from the final database (GDS, LEF abstract drawn on
-the frozen L by `scripts/abstract_lef.py`, Liberty per corner in a
-session each, netlist, SPEF, SDC per mode), checked by
-`scripts/check_views.py`; the clock report by sink group; the integration
-notes (`doc/integration.rst`); release run and `--release` verdict.
+Closed: everything listed for release 1.0 (specification, interface and
+review, RTL, testbench, constraints, floorplan, placement, scan, clock
+tree, routing, timing in both modes at every corner, the requirement's
+targets, hand-off views and their check, clock report, integration notes),
+and for release 1.1 the review of the change (KMC Design Review, section
+3), the patch with the model, the bench's `command_error` run, coverage and
+mutants on the patched copy, the ECO script, its sign-off configuration
+with the frozen release 1.0 layout and size goals, and the own checks and
+hand-off views on the ECO's database.
 
-Open, with no target missed: the tree is the builder's with gates placed
-beside their registers and a balance after it, not a trunk drawn from the
-floorplan, and no clock gate is cloned across leaf clusters. The SRAM
-pins' spread at SS is 11.8 ps against 12, with 0.2 ps left. Hold at FF
-is +5.0 ps inside the block; flat timing at the top level, with the
-top's own parasitics around the block, was not run here and may read it a
-few picoseconds worse (KMC Integration Notes, section 3). A 12 ps hold
-margin in the repair round was tried after the release (run `clean_10`,
-`runs/clean_10.rst`) and not kept: its 809 hold buffers left 167 router
-markers at their neighbours' pins that the round's incremental route
-could not clear. Commit `f4b9248` puts the round back as in release 1.0,
-so the RTL, constraints and flow at the head of `main` are release
-1.0's; since release 1.0 only documents, run records, the emptied
-`signoff/pending`, the default file of `make route-picture` and the own
-checks' file options (`make own-checks`, release 1.0's files by default)
-have changed. A wider margin set before detailed routing, where the full
-router takes the buffers, was not run.
+Open, with no target missed: bit 18 belongs to the last LAUNCH accepted,
+so two LAUNCHes accepted within one refresh bound (1.5 us) can lose the
+first one's flag before any read, as the change defines it (KMC Design
+Review, findings 31 and 32). The clock tree is the builder's with a balance
+after it, not a trunk drawn from the floorplan. The SRAM pins' spread at SS
+has 0.2 ps left against 12. Hold at FF is +5.0 ps inside the block, and
+flat timing at the top level was not run here (KMC Integration Notes,
+section 3). The ECO's wire-destroy loop repeats the one of the release's
+repair round (`flow/eco.tcl`), which is frozen with release 1.0.
 
 ### RTL freeze
 
@@ -119,8 +131,10 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/kmc.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database,
-and `scripts/check_floorplan.py` on the floorplan and scan targets. Other
+the same checks of the command error ECO on its patched copy
+(`signoff/kmc_command_error.toml`), the flow through placement,
+`signoff run --early` on the placed database, and
+`scripts/check_floorplan.py` on the floorplan and scan targets. Other
 targets:
 
 | Target | Does |
@@ -130,7 +144,11 @@ targets:
 | `make flow-check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make cts grt route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Builds what is missing, through the repair chain (`FINAL_VARIANT=eco`, the default; `FINAL_VARIANT=base` stops at the routed database), runs `signoff run signoff/kmc.toml` (both modes, every group), then `make own-checks`; fails if any of them failed |
+| `make signoff` | Builds what is missing, through the repair chain (`FINAL_VARIANT=eco`, the default; `FINAL_VARIANT=base` stops at the routed database), runs `signoff run signoff/kmc.toml` (both modes, every group) and `make own-checks`, then builds the command error ECO on that database and runs `make command_error-signoff` and `command_error-checks`; fails if any of them failed |
+| `make command_error-src` | Patched copy of the sources in `build/command_error/src` (`eco/command_error/command_error.patch`, cases generated in the copy) |
+| `make command_error-synth` | Synthesis of the copy with the flow's settings (variant `command_error`), the netlist that equivalence compares |
+| `make command_error` | The ECO script on release 1.0's final database (variant `command_error`), then the flow's final report and GDS |
+| `make command_error-signoff command_error-checks` | `signoff run signoff/kmc_command_error.toml`, and the own checks on the ECO's database, chain report and sign-off folder |
 | `make own-checks` | `make views`, `scan-sim`, `four-state`, `clock-report`, `pin-check`, `targets` and `view-check` on the files named by the `OWN_` variables, each one even after a miss; fails if any of them failed |
 | `make vt-swap` | Threshold-voltage swap on the routed database, as variant `vt` (no wire changes) |
 | `make eco` | Repair round (slew, with routed nets split where the wire sets the slew; setup and hold; unless `ECO_STEPS` leaves some out; port buffers named in `ECO_PORT_BUFFERS`), as variant `eco`: the touched nets are routed with every other wire held (`ECO_ROUTE=held`, the default) or in the database itself (`ECO_ROUTE=incremental`, which the chain uses) |
@@ -172,7 +190,8 @@ first sign-off run, and the report then reads the database's SPEF.
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC |
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `eco/` | ECOs on the release 1.0 database: patch, script and make rules of each |
+| `signoff/` | Sign-off configurations (release 1.0, the command error ECO, shared settings), locked limits, open items |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table, run records, pictures |
 
