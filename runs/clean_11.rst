@@ -54,3 +54,7 @@ The sign-off lines were these::
    SIGNOFF PASS kmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The checksum above is the reference for later rebuilds of release 1.0.
+
+Afterwards ``signoff run signoff/kmc.toml -D variant=eco --release`` on the
+same database, with the recorded figures and an empty ``signoff/pending``,
+gave ``SIGNOFF PASS kmc: 29 passed`` with ``record 17 of 17``.

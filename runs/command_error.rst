@@ -93,3 +93,29 @@ says), FOUR-STATE PASS on the patched RTL, CLOCK PASS with the figures of
 release 1.0 at every corner (5,632 core flops), PIN TABLE PASS and
 TARGETS PASS (20 of 20). The clock table by sink group is
 ``runs/command_error_3_clock_groups.csv``.
+
+The release bar, ``signoff run signoff/kmc_command_error.toml --release``
+on the same database with the recorded figures and an empty
+``signoff/pending``, gave::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kmc_command_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make command_error-checks`` ended with the view check on the ECO's views
+(VIEW PASS, models within 0.04 ps of the block at every corner, netlist
+sha256 ``e2ab17da522d7da5``), and ``make view-check-faults`` on those views
+failed all nine bad views for the reason each one names.
+
+5. Run clean_12
+===============
+
+Run clean_12 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder, on a clone of commit ``1bdcb26``. Because runs
+command_error_1 and 2 showed that the ECO's route fails without the
+sign-off parasitics, commit ``d4b45c4``, which changes only
+``eco/command_error/command_error.mk``, was pulled into its checkout before
+its ECO stage began. Its release 1.0 part gave the reference database
+(sha256 ``ca1e8721...7bbc``) and netlist digest (``d92da99cf6634618``)
+again, SIGNOFF PASS (28 groups, record written) and every own check. Its ECO stage had not finished when
+the records above were committed, so it is not yet the single unbroken run
+of both releases that the release asks for.

@@ -19,29 +19,44 @@ arms and the corner square, and the notch (top right), which holds the
 stream buffer block, is empty. The ECO's 17 cells stand beside the command
 port logic and the ring's held copy, at x 70 to 97 um, y 103 to 113 um.
 
-## Status: release 1.1
+## Status: release 1.1 signed off, its unbroken run open
 
-Release 1.1 is the commit that holds this README: the ECO's patch,
-script, sign-off configuration and records, on top of release 1.0's RTL,
-constraints and flow, which are unchanged and locked. Release 1.0 is
-commit `5893b28`. An earlier version of this README named `5efc6e8`, but at
-that commit `signoff/pending` still listed two own-check misses, and the
-release bar passed only with the recorded figures and the empty list of
-`5893b28`, whose RTL, constraints and flow equal those of `5efc6e8`.
+The commit that holds this README is the candidate for release 1.1: the
+ECO's patch, script, sign-off configuration and records, on top of
+release 1.0's RTL, constraints and flow, which are unchanged and locked.
+It becomes release 1.1 once one unbroken `make signoff` from its clean
+checkout has passed as well (see below). Release 1.0 is commit `5893b28`.
+An earlier version of this README named `5efc6e8`, but at that commit
+`signoff/pending` still listed two own-check misses, and the release bar
+passed only with the recorded figures and the empty list of `5893b28`,
+whose RTL, constraints and flow equal those of `5efc6e8`.
 
-Both releases are **signed off**. Run `clean_11` rebuilt release 1.0 from
+Both configurations sign off PASS. Run `clean_11` rebuilt release 1.0 from
 an empty build folder (`make signoff` at `85faa02`, release 1.0's flow):
 its final database equals, byte for byte, the reference that a clean
 `make signoff` of `85faa02` gave before (sha256 `ca1e8721...7bbc`), the
 netlist view's digest (`d92da99cf6634618`) and the clock table by sink
 group equal run `clean_9`'s, and sign-off gave **SIGNOFF PASS** (29
-groups, record 17 of 17) with every own check passing
-(`runs/clean_11.rst`). Run `command_error_3` is the ECO on that database
+groups, record 17 of 17) with every own check passing, and
+`signoff run signoff/kmc.toml -D variant=eco --release` on its database
+gave SIGNOFF PASS (29 groups, record 17 of 17) (`runs/clean_11.rst`). Run `command_error_3` is the ECO on that database
 (`make command_error`, then `make command_error-signoff
 SIGNOFF_FLAGS=--record` and `make command_error-checks`): **SIGNOFF PASS
 kmc_command_error** (29 groups, lock, frozen and goals among them), and
 every own check on the ECO's database passes (`runs/command_error.rst`).
-RELEASE_LINE
+The release bar, `signoff run signoff/kmc_command_error.toml --release`,
+on that database with the recorded figures and an empty `signoff/pending`
+gave **SIGNOFF PASS** (30 groups, record 17 of 17), and `make
+view-check-faults` on the ECO's views failed all nine bad views as it
+must. Not yet done: one unbroken `make signoff` from a clean checkout that
+builds both releases in one invocation. Run `clean_12` is that run, from a
+clone of `1bdcb26` with an empty build folder; `d4b45c4`, which changes
+only the ECO's make rules, was pulled into its checkout before its ECO
+stage began. When this commit was made, its release 1.0 part had given
+SIGNOFF PASS (28 groups) and every own check, and its ECO was routing
+(`runs/command_error.rst`, section 5). The figures below therefore come
+from runs `clean_11` and `command_error_3`, which used the same make rules
+in one build folder.
 
 The change at the ports is bit 18 of the status word (ring address
 0x80), which release 1.0 reads as 0 (KMC Interface, section 7.3). Scan
@@ -81,7 +96,7 @@ The targets are listed below for both releases.
 | SLVT share | at most 32% of cells | 17.0% | 17.0% |
 | Scan shift through all nine chains | every chain intact | 9 chains, 800 shift cycles | 9 chains, 801 shift cycles (chain 0 705 flops, from the ECO's chain report) |
 | Four-state run, outputs after reset | none unknown | pass (`rst` one and three cycles) | pass, on the patched RTL |
-| Hand-off views | equal to the block | pass (view-check) | VIEW_ECO |
+| Hand-off views | equal to the block | LEF, GDS boundary, Liberty corners, netlist and SDC pass (view-check) | pass on the ECO's views, models within 0.04 ps of the block at every corner, netlist sha256 `e2ab17da522d7da5` |
 | Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% (eight runs, `command_error` among them) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two known survivors) |
 
@@ -104,7 +119,9 @@ mutants on the patched copy, the ECO script, its sign-off configuration
 with the frozen release 1.0 layout and size goals, and the own checks and
 hand-off views on the ECO's database.
 
-Open, with no target missed: bit 18 belongs to the last LAUNCH accepted,
+Open, with no target missed: the single unbroken `make signoff` of both
+releases from a clean checkout (run `clean_12` was still in its ECO stage).
+Bit 18 belongs to the last LAUNCH accepted,
 so two LAUNCHes accepted within one refresh bound (1.5 us) can lose the
 first one's flag before any read, as the change defines it (KMC Design
 Review, findings 31 and 32). The clock tree is the builder's with a balance
