@@ -116,6 +116,6 @@ sign-off parasitics, commit ``d4b45c4``, which changes only
 ``eco/command_error/command_error.mk``, was pulled into its checkout before
 its ECO stage began. Its release 1.0 part gave the reference database
 (sha256 ``ca1e8721...7bbc``) and netlist digest (``d92da99cf6634618``)
-again, SIGNOFF PASS (28 groups, record written) and every own check. Its ECO stage had not finished when
-the records above were committed, so it is not yet the single unbroken run
+again, SIGNOFF PASS (28 groups, record written) and every own check. Its ECO had routed as run command_error_3 did (71 markers at the end of
+iteration 0) and was in sign-off when the records above were committed, so it is not yet the single unbroken run
 of both releases that the release asks for.

@@ -53,7 +53,7 @@ builds both releases in one invocation. Run `clean_12` is that run, from a
 clone of `1bdcb26` with an empty build folder; `d4b45c4`, which changes
 only the ECO's make rules, was pulled into its checkout before its ECO
 stage began. When this commit was made, its release 1.0 part had given
-SIGNOFF PASS (28 groups) and every own check, and its ECO was routing
+SIGNOFF PASS (28 groups) and every own check, and its ECO had been built and was in sign-off
 (`runs/command_error.rst`, section 5). The figures below therefore come
 from runs `clean_11` and `command_error_3`, which used the same make rules
 in one build folder.
