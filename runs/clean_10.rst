@@ -110,7 +110,10 @@ tens of cells (run clean_9: 23 hold buffers, 0 markers), not for 809.
 Clean runs clean_11 (commit ``03f132f``), clean_12 (``0b796a7``) and
 clean_13 (``fc2a1cc``) were started from empty build folders and stopped
 before their repair round, since the trials on the same database had
-decided them.
+decided them. Their names were given again to later runs: clean_11 and
+clean_12 in the run table are the rebuilds of ``85faa02`` and ``1bdcb26``,
+and the name clean_13 is not used again: the next clean run is
+clean_14.
 
 5. Not done
 ===========

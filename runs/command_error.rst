@@ -119,3 +119,14 @@ its ECO stage began. Its release 1.0 part gave the reference database
 again, SIGNOFF PASS (28 groups, record written) and every own check. Its ECO had routed as run command_error_3 did (71 markers at the end of
 iteration 0) and was in sign-off when the records above were committed, so it is not yet the single unbroken run
 of both releases that the release asks for.
+
+6. Run clean_14
+===============
+
+Run clean_14 (``clean_14.rst``) is that single run: one ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of ``5917fc6`` with an empty
+build folder built release 1.0 and this ECO, signed off both
+configurations and ran the own checks on both databases, all passing, and
+the release bar then passed on both. The ECO gave the figures of run
+command_error_3: the same frozen figures (17, 0, 0, 0, 40), netlist view
+digest, clock table and recorded figures.

@@ -368,6 +368,18 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,948
      - 2026-12-23, d4b45c4
+   * - clean_14
+     - releases 1.0 and 1.1: one unbroken ``make signoff`` from an empty
+       build folder; SIGNOFF PASS of both configurations, every own check
+       on both databases; both ``--release`` bars PASS; release 1.0's
+       database not equal byte for byte to the reference
+     - +25.5 (1.0), +25.7 (1.1)
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,946 (1.0), 5,948 (1.1)
+     - 2026-12-23, 5917fc6
 
 2. Records
 ==========
@@ -442,3 +454,7 @@ Each run that decided something has a record of its own, listed below.
      - The command error ECO routes clean only with the sign-off
        parasitics read into its session; release 1.1 signs off PASS (runs
        command_error_1 to 3)
+   * - ``clean_14.rst``
+     - Both releases build and sign off from one clean checkout in one
+       ``make signoff``; release 1.0's database equals the reference in
+       netlist, figures and clock table but not in bytes on a new machine

@@ -19,44 +19,46 @@ arms and the corner square, and the notch (top right), which holds the
 stream buffer block, is empty. The ECO's 17 cells stand beside the command
 port logic and the ring's held copy, at x 70 to 97 um, y 103 to 113 um.
 
-## Status: release 1.1 signed off, its unbroken run open
+## Status: release 1.1 signed off
 
-The commit that holds this README is the candidate for release 1.1: the
-ECO's patch, script, sign-off configuration and records, on top of
-release 1.0's RTL, constraints and flow, which are unchanged and locked.
-It becomes release 1.1 once one unbroken `make signoff` from its clean
-checkout has passed as well (see below). Release 1.0 is commit `5893b28`.
-An earlier version of this README named `5efc6e8`, but at that commit
-`signoff/pending` still listed two own-check misses, and the release bar
-passed only with the recorded figures and the empty list of `5893b28`,
-whose RTL, constraints and flow equal those of `5efc6e8`.
+Release 1.1 is commit `5917fc6`: the ECO's patch, script, sign-off
+configuration and records, on top of release 1.0's RTL, constraints and
+flow, which are unchanged and locked. Release 1.0 is commit `5893b28`.
+An earlier version of this README named `5efc6e8` as release 1.0, but at
+that commit `signoff/pending` still listed two own-check misses, and the
+release bar passed only with the recorded figures and the empty list of
+`5893b28`, whose RTL, constraints and flow equal those of `5efc6e8`.
+Release 1.1 is the one commit from whose clean checkout both `make
+signoff` and the release bar passed (run `clean_14`); the commits after
+`5917fc6` add run records and documentation only. For release 1.0, run
+`clean_9` made `make signoff` pass at `5efc6e8` and the release bar at
+`5893b28`; run `clean_15`, one `make signoff` and the release bar on a
+clean checkout of `5893b28` itself, was still running when this was
+written.
 
-Both configurations sign off PASS. Run `clean_11` rebuilt release 1.0 from
-an empty build folder (`make signoff` at `85faa02`, release 1.0's flow):
-its final database equals, byte for byte, the reference that a clean
-`make signoff` of `85faa02` gave before (sha256 `ca1e8721...7bbc`), the
-netlist view's digest (`d92da99cf6634618`) and the clock table by sink
-group equal run `clean_9`'s, and sign-off gave **SIGNOFF PASS** (29
-groups, record 17 of 17) with every own check passing, and
-`signoff run signoff/kmc.toml -D variant=eco --release` on its database
-gave SIGNOFF PASS (29 groups, record 17 of 17) (`runs/clean_11.rst`). Run `command_error_3` is the ECO on that database
-(`make command_error`, then `make command_error-signoff
-SIGNOFF_FLAGS=--record` and `make command_error-checks`): **SIGNOFF PASS
-kmc_command_error** (29 groups, lock, frozen and goals among them), and
-every own check on the ECO's database passes (`runs/command_error.rst`).
-The release bar, `signoff run signoff/kmc_command_error.toml --release`,
-on that database with the recorded figures and an empty `signoff/pending`
-gave **SIGNOFF PASS** (30 groups, record 17 of 17), and `make
-view-check-faults` on the ECO's views failed all nine bad views as it
-must. Not yet done: one unbroken `make signoff` from a clean checkout that
-builds both releases in one invocation. Run `clean_12` is that run, from a
-clone of `1bdcb26` with an empty build folder; `d4b45c4`, which changes
-only the ECO's make rules, was pulled into its checkout before its ECO
-stage began. When this commit was made, its release 1.0 part had given
-SIGNOFF PASS (28 groups) and every own check, and its ECO had been built and was in sign-off
-(`runs/command_error.rst`, section 5). The figures below therefore come
-from runs `clean_11` and `command_error_3`, which used the same make rules
-in one build folder.
+Run `clean_14` is one unbroken `make signoff SIGNOFF_FLAGS=--record` on a
+fresh clone of `5917fc6` with an empty build folder (107 minutes, 8
+threads, 12 in detailed routing): it built release 1.0 and then the ECO on
+its database, and gave **SIGNOFF PASS kmc** (28 groups, record written)
+and **SIGNOFF PASS kmc_command_error** (29 groups, lock, frozen and goals
+among them), with every own check passing on both databases. In the same
+checkout, with the recorded figures and an empty `signoff/pending`, the
+release bars `signoff run signoff/kmc_command_error.toml --release` and
+`signoff run signoff/kmc.toml -D variant=eco --release` gave **SIGNOFF
+PASS** (30 and 29 groups, record 17 of 17 in both)
+(`runs/clean_14.rst`). The netlist views' digests (`d92da99cf6634618`,
+`e2ab17da522d7da5`), the clock tables by sink group and every recorded
+figure equal those of runs `clean_9`, `clean_11` and `command_error_3`,
+so the figures below hold for `clean_14`; the tables name the runs that
+first gave them. Release 1.0's final database did not equal, byte for
+byte, the reference of the earlier machine (sha256 `ca1e8721...7bbc`,
+reproduced there by runs `clean_11` and `clean_12`): on this run's
+machine it is `97f379b4...7710`. The first stage that differs was not
+traced; `runs/clean_14.rst` lists each stage database's checksum for the
+next rebuild. The ECO itself was first built and signed off as run
+`command_error_3` (`runs/command_error.rst`), where `make
+view-check-faults` on the ECO's views also failed all nine bad views as it
+must.
 
 The change at the ports is bit 18 of the status word (ring address
 0x80), which release 1.0 reads as 0 (KMC Interface, section 7.3). Scan
@@ -119,9 +121,9 @@ mutants on the patched copy, the ECO script, its sign-off configuration
 with the frozen release 1.0 layout and size goals, and the own checks and
 hand-off views on the ECO's database.
 
-Open, with no target missed: the single unbroken `make signoff` of both
-releases from a clean checkout (run `clean_12` was still in its ECO stage).
-Bit 18 belongs to the last LAUNCH accepted,
+Open, with no target missed: release 1.0's database rebuilds byte for
+byte only on the machine where its reference was made (run `clean_14`
+matched in netlist, figures and clock table, not in bytes). Bit 18 belongs to the last LAUNCH accepted,
 so two LAUNCHes accepted within one refresh bound (1.5 us) can lose the
 first one's flag before any read, as the change defines it (KMC Design
 Review, findings 31 and 32). The clock tree is the builder's with a balance
