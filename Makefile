@@ -347,7 +347,8 @@ targets:
 SIGNOFF_CONFIG := signoff/kmc.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: bench mutants coverage early signoff ci ci-function ci-command_error ci-flow ci-early
+.PHONY: bench mutants coverage early signoff ci ci-function ci-command_error ci-flow ci-early \
+        ci-digest odb-compare odb-compare-faults
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -366,7 +367,7 @@ early:
 # Continuous integration: function, flow through placement, early checks
 # ----------------------------------------------------------------------------
 
-ci: ci-function ci-command_error ci-flow ci-early flow-check
+ci: ci-function ci-command_error ci-flow ci-early flow-check ci-digest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
@@ -380,6 +381,45 @@ ci-flow:
 
 ci-early: ci-flow
 	$(MAKE) early
+
+# The database comparison must fail on each change it can make to a
+# placed database (the placed one has no guides or wires to change).
+ci-digest: ci-flow
+	$(MAKE) odb-compare-faults DIGEST_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  DIGEST_FAULTS='moved unconnected'
+
+# ----------------------------------------------------------------------------
+# Database comparison by content
+# ----------------------------------------------------------------------------
+
+# Two rebuilds of a stage can differ in bytes and hold the same design.
+# make odb-compare ODB_A=... ODB_B=... compares instances, nets, guides,
+# wires and special nets (scripts/odb_digest.py); it is a diagnosis, and
+# no sign-off step runs it.
+DIGEST = openroad -exit -no_splash -no_init -threads 1 -python \
+         $(CURDIR)/scripts/odb_digest.py --
+odb-compare:
+	$(DIGEST) $(ODB_A) $(ODB_B)
+
+# Each deliberate change to DIGEST_ODB must make the comparison fail.
+DIGEST_ODB    ?= $(OWN_ODB)
+DIGEST_FAULTS ?= moved unconnected wire
+DIGEST_WORK    = build/digest_faults
+odb-compare-faults:
+	@mkdir -p $(DIGEST_WORK); \
+	$(DIGEST) $(DIGEST_ODB) $(DIGEST_ODB) > $(DIGEST_WORK)/same.log 2>&1 \
+	  || { tail -3 $(DIGEST_WORK)/same.log; echo "a database differs from itself"; exit 1; }; \
+	for fault in $(DIGEST_FAULTS); do \
+	  $(DIGEST) --inject $$fault $(DIGEST_ODB) $(DIGEST_WORK)/$$fault.odb \
+	    > $(DIGEST_WORK)/$$fault.inject.log 2>&1 \
+	    || { tail -3 $(DIGEST_WORK)/$$fault.inject.log; exit 1; }; \
+	  $(DIGEST) $(DIGEST_ODB) $(DIGEST_WORK)/$$fault.odb > $(DIGEST_WORK)/$$fault.log 2>&1; \
+	  rc=$$?; \
+	  if [ $$rc -ne 1 ] || ! grep -q "^DIGEST DIFFER" $(DIGEST_WORK)/$$fault.log; then \
+	    tail -3 $(DIGEST_WORK)/$$fault.log; echo "comparison did not fail on fault $$fault"; exit 1; \
+	  fi; \
+	  echo "comparison failed as expected on fault $$fault: $$(grep differ $(DIGEST_WORK)/$$fault.log | head -1)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -96,51 +96,81 @@ The sign-off lines of the release bars were these::
 3. The database checksum
 ========================
 
-Release 1.0's final database did not equal the reference byte for byte,
-although its netlist, its 14,028 markers after the first routing
-iteration (run clean_9's count) and every recorded figure are the same as
-before. Its repair round routed from 162 markers to 0 in four iterations
-(162, 4, 1, 0); earlier runs did not record that count. Three earlier rebuilds on the machine of
-those days (the reference run of ``85faa02``, runs clean_11 and clean_12)
-gave the reference; this run is the first on the machine of this day,
-with OpenROAD 26Q2 and Yosys 0.69 (the earlier runs did not record
-their tool builds or processor). Reading the
-database and writing it again gives the same bytes, so the difference is
-in the content, not in the writer. Where the chain first differs was not
-traced: the stage databases of the earlier runs were not kept. The
-sha256 (first 16 hex digits) of each stage database of this run is
-listed below, so that a later rebuild can find the first stage that
-differs.
+Release 1.0's final database did not equal the reference byte for byte
+(sha256 ``97f379b4...7710`` against ``ca1e8721...7bbc``), although its
+netlist, its 14,028 markers after the first routing iteration (run
+clean_9's count) and every recorded figure are the same as before. Its
+repair round routed from 162 markers to 0 in four iterations (162, 4, 1,
+0). Reading the database and writing it again gives the same bytes, so
+the writer is not the cause.
+
+Run clean_15 (``clean_15.rst``), a clean checkout of ``5893b28`` built on
+the same machine right after, whose flow inputs equal this run's, gave the
+reference byte for byte. The two runs' stage databases are the same by
+sha256 up to the tree and differ from global route on, as listed below,
+while the global-route logs differ only in their paths and run times.
+``make odb-compare`` (``scripts/odb_digest.py``, written for this
+comparison) finds every stage database of the two runs equal in content:
+the same instances, masters, places and orientations, the same nets and
+pins, the same global-route guides, the same encoded wire of every routed
+net and the same special nets. The flow's databases therefore repeat in
+content but not always in bytes from global route on, run to run on one
+machine at fixed thread counts; this run is one where the bytes did not
+repeat.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage database
-     - sha256, first 16 digits
+     - clean_14, sha256 (16 digits)
+     - clean_15, sha256 (16 digits)
+     - Content (``make odb-compare``)
    * - ``base/1_synth.odb``
      - ``291fa5baecd35871``
+     - ``291fa5baecd35871``
+     - not compared (bytes equal)
    * - ``base/2_floorplan.odb``
      - ``e0e36a7e32de8462``
-   * - ``base/3_3_place_gp.odb``
-     - ``dfb7c870891f127f``
+     - ``e0e36a7e32de8462``
+     - not compared (bytes equal)
    * - ``base/3_place.odb``
      - ``5aededda471b2ae6``
+     - ``5aededda471b2ae6``
+     - not compared (bytes equal)
    * - ``base/4_cts.odb``
      - ``31003e59ac0956f5``
+     - ``31003e59ac0956f5``
+     - not compared (bytes equal)
    * - ``base/5_1_grt.odb``
      - ``a07a8fc3677bd745``
+     - ``d4cb00c422e3c437``
+     - equal
    * - ``base/5_2_route.odb``
      - ``759797cca3b919b0``
+     - ``717675b775ccffec``
+     - equal
    * - ``base/5_route.odb``
      - ``4527064643024a93``
+     - ``ae458efda3e2bf30``
+     - equal
    * - ``vt/6_final.odb``
      - ``4e4f1fb907296a35``
+     - ``3084ac324882f57e``
+     - equal
    * - ``eco/6_final.odb`` (release 1.0)
      - ``97f379b49315ee21``
+     - ``ca1e872175c06bfe`` (the reference)
+     - equal
    * - ``command_error/6_final.odb`` (release 1.1)
      - ``98db3b9c0a0c7e9d``
+     - not built (``5893b28`` has no ECO)
+     - not compared
 
-Both checksums of release 1.0 stay as references, each for the runs it
-came from. A rebuild is judged equal to release 1.0 by its netlist
-digest, its record check and its clock table, as in this run; a byte
-comparison is a further check that holds only on one machine so far.
+A rebuild is judged equal to release 1.0 by ``make odb-compare`` against
+a database of the release, its netlist digest, its record check and its
+clock table; a byte comparison with ``ca1e8721...7bbc`` is a further
+check that a rebuild may miss without any change in its design.
+``make odb-compare-faults`` made the comparison fail on each of its three
+deliberate changes to this run's release 1.0 database (one cell moved by
+one site, one input pin taken off its net, one net's wire destroyed), and
+CI runs the first two on its placed database.

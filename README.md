@@ -30,7 +30,9 @@ release bar passed only with the recorded figures and the empty list of
 `5893b28`, whose RTL, constraints and flow equal those of `5efc6e8`.
 Release 1.1 is the one commit from whose clean checkout both `make
 signoff` and the release bar passed (run `clean_14`); the commits after
-`5917fc6` add run records and documentation only. For release 1.0, run
+`5917fc6` add run records, documentation and the database comparison
+(`scripts/odb_digest.py`, `make odb-compare`, and its fault test in `make
+ci`), which no build or sign-off step of either release runs. For release 1.0, run
 `clean_9` made `make signoff` pass at `5efc6e8` and the release bar at
 `5893b28`; run `clean_15`, one `make signoff` and the release bar on a
 clean checkout of `5893b28` itself, was still running when this was
@@ -50,12 +52,14 @@ PASS** (30 and 29 groups, record 17 of 17 in both)
 `e2ab17da522d7da5`), the clock tables by sink group and every recorded
 figure equal those of runs `clean_9`, `clean_11` and `command_error_3`,
 so the figures below hold for `clean_14`; the tables name the runs that
-first gave them. Release 1.0's final database did not equal, byte for
-byte, the reference of the earlier machine (sha256 `ca1e8721...7bbc`,
-reproduced there by runs `clean_11` and `clean_12`): on this run's
-machine it is `97f379b4...7710`. The first stage that differs was not
-traced; `runs/clean_14.rst` lists each stage database's checksum for the
-next rebuild. The ECO itself was first built and signed off as run
+first gave them. Release 1.0's final database of this run did not equal, byte for byte,
+the reference (sha256 `ca1e8721...7bbc`), while run `clean_15`, a clean
+checkout of `5893b28` on the same machine, gave the reference again:
+from global route on, the flow's databases repeat in content but not
+always in bytes. `make odb-compare ODB_A=... ODB_B=...` compares two
+databases by content (instances, nets, guides, wires, special nets), and
+found every stage database of the two runs equal (`runs/clean_14.rst`,
+section 3). The ECO itself was first built and signed off as run
 `command_error_3` (`runs/command_error.rst`), where `make
 view-check-faults` on the ECO's views also failed all nine bad views as it
 must.
@@ -121,9 +125,10 @@ mutants on the patched copy, the ECO script, its sign-off configuration
 with the frozen release 1.0 layout and size goals, and the own checks and
 hand-off views on the ECO's database.
 
-Open, with no target missed: release 1.0's database rebuilds byte for
-byte only on the machine where its reference was made (run `clean_14`
-matched in netlist, figures and clock table, not in bytes). Bit 18 belongs to the last LAUNCH accepted,
+Open, with no target missed: the flow's databases do not always repeat
+in bytes from global route on (run `clean_14`), though they repeat in
+content; the cause inside the global-route stage was not traced. Bit 18 belongs to
+the last LAUNCH accepted,
 so two LAUNCHes accepted within one refresh bound (1.5 us) can lose the
 first one's flag before any read, as the change defines it (KMC Design
 Review, findings 31 and 32). The clock tree is the builder's with a balance
@@ -152,8 +157,9 @@ The test command, which CI runs:
 It runs `signoff run signoff/kmc.toml --only lock,design,bench,coverage,mutants`,
 the same checks of the command error ECO on its patched copy
 (`signoff/kmc_command_error.toml`), the flow through placement,
-`signoff run --early` on the placed database, and
-`scripts/check_floorplan.py` on the floorplan and scan targets. Other
+`signoff run --early` on the placed database,
+`scripts/check_floorplan.py` on the floorplan and scan targets, and the
+database comparison's fault test on the placed database. Other
 targets:
 
 | Target | Does |
@@ -179,6 +185,8 @@ targets:
 | `scripts/clock_report.sh --odb .../5_1_grt.odb` | Clock report on the global-route database and that stage's parasitics, before detailed routing, with its table by sink group (`--groups FILE`) |
 | `scripts/clock_probe.tcl` | Global route of a tree database and its clock groups at SS, with or without the tree's non-default rules (usage in its header) |
 | `make route-picture` | Picture of the routed GDS |
+| `make odb-compare ODB_A=... ODB_B=...` | Two databases compared by content (instances, nets, guides, wires, special nets), for rebuilds that differ in bytes; no sign-off step runs it |
+| `make odb-compare-faults` | Three deliberate changes to a database (`DIGEST_ODB`, release 1.0's by default) that the comparison must catch |
 
 The own checks judge release 1.0's files unless the `OWN_` make variables
 name those of another configuration, such as an ECO with its own sign-off
