@@ -380,6 +380,18 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,946 (1.0), 5,948 (1.1)
      - 2026-12-23, 5917fc6
+   * - clean_15
+     - release 1.0 from a clean checkout of its own commit: ``make
+       signoff`` exit 0, SIGNOFF PASS with the record compared, every own
+       check; ``--release`` PASS; final database equal byte for byte to
+       the reference
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,946
+     - 2026-12-23, 5893b28
 
 2. Records
 ==========
@@ -457,4 +469,9 @@ Each run that decided something has a record of its own, listed below.
    * - ``clean_14.rst``
      - Both releases build and sign off from one clean checkout in one
        ``make signoff``; release 1.0's database equals the reference in
-       netlist, figures and clock table but not in bytes on a new machine
+       netlist, figures and clock table, and in content at every stage,
+       but not in bytes (``make odb-compare``)
+   * - ``clean_15.rst``
+     - Release 1.0's own commit passes ``make signoff`` and the release
+       bar from its clean checkout, and rebuilds the reference byte for
+       byte

@@ -32,11 +32,12 @@ Release 1.1 is the one commit from whose clean checkout both `make
 signoff` and the release bar passed (run `clean_14`); the commits after
 `5917fc6` add run records, documentation and the database comparison
 (`scripts/odb_digest.py`, `make odb-compare`, and its fault test in `make
-ci`), which no build or sign-off step of either release runs. For release 1.0, run
-`clean_9` made `make signoff` pass at `5efc6e8` and the release bar at
-`5893b28`; run `clean_15`, one `make signoff` and the release bar on a
-clean checkout of `5893b28` itself, was still running when this was
-written.
+ci`), which no build or sign-off step of either release runs. Release 1.0 is likewise
+the one commit `5893b28`: on its own clean checkout, run `clean_15` gave
+`make signoff` exit 0 (SIGNOFF PASS, 29 groups, record 17 of 17 against
+its recorded figures, every own check passing) and then the release bar
+PASS (29 groups, record 17 of 17), and its final database had the
+reference sha256 `ca1e8721...7bbc` (`runs/clean_15.rst`).
 
 Run `clean_14` is one unbroken `make signoff SIGNOFF_FLAGS=--record` on a
 fresh clone of `5917fc6` with an empty build folder (107 minutes, 8
@@ -53,8 +54,8 @@ PASS** (30 and 29 groups, record 17 of 17 in both)
 figure equal those of runs `clean_9`, `clean_11` and `command_error_3`,
 so the figures below hold for `clean_14`; the tables name the runs that
 first gave them. Release 1.0's final database of this run did not equal, byte for byte,
-the reference (sha256 `ca1e8721...7bbc`), while run `clean_15`, a clean
-checkout of `5893b28` on the same machine, gave the reference again:
+the reference (sha256 `ca1e8721...7bbc`), while run `clean_15` on the same machine
+gave the reference again:
 from global route on, the flow's databases repeat in content but not
 always in bytes. `make odb-compare ODB_A=... ODB_B=...` compares two
 databases by content (instances, nets, guides, wires, special nets), and
