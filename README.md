@@ -123,8 +123,10 @@ targets, hand-off views and their check, clock report, integration notes),
 and for release 1.1 the review of the change (KMC Design Review, section
 3), the patch with the model, the bench's `command_error` run, coverage and
 mutants on the patched copy, the ECO script, its sign-off configuration
-with the frozen release 1.0 layout and size goals, and the own checks and
-hand-off views on the ECO's database.
+with the frozen release 1.0 layout and size goals, the own checks and
+hand-off views on the ECO's database, and one unbroken `make signoff` of
+both releases from a clean checkout with both release bars (run
+`clean_14`).
 
 Open, with no target missed: the flow's databases do not always repeat
 in bytes from global route on (run `clean_14`), though they repeat in
