@@ -20,6 +20,10 @@ ROUTE_CORES    := 12
 FLOW_VARIANT   ?= base
 FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/kmc/$(FLOW_VARIANT)
 
+# Constraints of the repair round and the threshold-voltage swap; a grade
+# names its own copy.
+KMC_CONSTRAINTS ?= $(CURDIR)/constraints
+
 # Extra make variables for one run, e.g. FLOW_ARGS='VERILOG_FILES=...'
 FLOW_ARGS ?=
 
@@ -29,6 +33,7 @@ FLOW_AT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 FLOW = $(call FLOW_AT,$(FLOW_CORES))
 
 .PHONY: synth floorplan place cts grt route finish eco vt-swap flow-clean-floorplan \
+        signoff-chains release-chain \
         flow-clean-place flow-check flow-check-faults signoff own-checks views view-check \
         view-check-faults route-picture
 
@@ -80,7 +85,7 @@ eco:
 	ECO_IN=$(FLOW_RESULTS) ECO_DB=$(ECO_DB) ECO_OUT=$(ECO_RESULTS) \
 	  ECO_STEPS='$(ECO_STEPS)' ECO_ROUTE=$(ECO_ROUTE) ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
-	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_$(ECO_MODE).sdc $(CURDIR)/constraints/kmc_flow.sdc" \
+	  KMC_SDC_FILE="$(KMC_CONSTRAINTS)/kmc_$(ECO_MODE).sdc $(KMC_CONSTRAINTS)/kmc_flow.sdc" \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CURDIR)/flow/eco.tcl \
 	  2>&1 | tee $(ECO_LOGS)/6_eco.log
@@ -107,7 +112,7 @@ vt-swap:
 	mkdir -p $(VT_RESULTS) $(VT_LOGS)
 	ECO_IN=$(FLOW_RESULTS) ECO_OUT=$(VT_RESULTS) \
 	  ECO_SPEF_SLOW=$(VT_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(VT_SIGNOFF)/parasitics/FF.spef \
-	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
+	  KMC_SDC_FILE="$(KMC_CONSTRAINTS)/kmc_func.sdc $(KMC_CONSTRAINTS)/kmc_flow.sdc" \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(CURDIR)/flow/vt_swap.tcl \
 	  2>&1 | tee $(VT_LOGS)/6_vt_swap.log
@@ -179,23 +184,36 @@ OWN_VIEWS   ?= build/kmc/views
 OWN_WORK    ?= build/kmc/checks
 OWN_GDS      = $(patsubst %.odb,%.gds,$(abspath $(OWN_ODB)))
 
-# The whole sign-off run of release 1.0, both modes, then the hand-off
-# views and the project's own checks, then the same for the command error
-# ECO on release 1.0's final database. Every step runs even after a miss,
-# and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off run: release 1.0's chain and the 950 MHz grade's chain
+# side by side, release 1.0's sign-off and own checks, the command error
+# ECO on its database with its sign-off and own checks, and then the
+# grade's, whose frozen check starts from release 1.1's database. Every
+# step runs even after a miss, and the target fails if any of them failed.
+# Each step is a line of its own, so that make -n lists the steps and
+# runs no sign-off. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: | $(FINAL_RESULTS)/6_final.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	if $(MAKE) --no-print-directory command_error; then \
-	  $(MAKE) --no-print-directory command_error-signoff || status=1; \
-	  $(MAKE) --no-print-directory command_error-checks || status=1; \
-	else \
-	  echo "command_error ECO: FAIL"; status=1; \
-	fi; \
-	exit $$status
+SIGNOFF_FAILS  = build/signoff_failed.txt
+signoff:
+	@mkdir -p build; rm -f $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory signoff-chains || echo "layout chains" >> $(SIGNOFF_FAILS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc \
+	  || echo "kmc sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory own-checks || echo "kmc own checks" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory command_error || echo "command_error ECO" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory command_error-signoff || echo "command_error sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory command_error-checks || echo "command_error own checks" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory speed_950-signoff || echo "speed_950 sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory speed_950-checks || echo "speed_950 own checks" >> $(SIGNOFF_FAILS)
+	@if [ -s $(SIGNOFF_FAILS) ]; then echo "make signoff: FAIL in"; sed 's/^/  /' $(SIGNOFF_FAILS); exit 1; fi
+	@echo "make signoff: every step passed"
+
+# The two chains share no folder, and each pins its own thread counts. Each
+# runs its stages one at a time.
+signoff-chains:
+	$(MAKE) --no-print-directory --output-sync=line -j2 release-chain speed_950-chain
+
+release-chain:
+	$(MAKE) --no-print-directory -j1 $(FINAL_RESULTS)/6_final.gds
 
 OWN_CHECKS = views scan-sim four-state clock-report pin-check targets view-check
 own-checks:
@@ -347,7 +365,7 @@ targets:
 SIGNOFF_CONFIG := signoff/kmc.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: bench mutants coverage early signoff ci ci-function ci-command_error ci-flow ci-early \
+.PHONY: bench mutants coverage early signoff ci ci-release ci-function ci-command_error ci-flow ci-early \
         ci-digest odb-compare odb-compare-faults
 
 bench:
@@ -367,7 +385,14 @@ early:
 # Continuous integration: function, flow through placement, early checks
 # ----------------------------------------------------------------------------
 
-ci: ci-function ci-command_error ci-flow ci-early flow-check ci-digest
+# Release 1.0 with its ECO, and the grade, side by side. The stage check's
+# fault case reads release 1.0's placement, so it runs after both.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-release ci-speed_950
+	$(MAKE) --no-print-directory speed_950-sdc-check-faults
+
+ci-release:
+	$(MAKE) --no-print-directory -j1 ci-function ci-command_error ci-flow ci-early flow-check ci-digest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
@@ -438,3 +463,9 @@ picture:
 # ----------------------------------------------------------------------------
 
 include eco/command_error/command_error.mk
+
+# ----------------------------------------------------------------------------
+# Speed grades of release 1.1
+# ----------------------------------------------------------------------------
+
+include grades/speed_950/speed_950.mk

@@ -373,3 +373,233 @@ that covers it.
      - The patch carries bit 18 into the model and the checker, and the
        command_error run reads it through the ring.
      - Mutants on the patched RTL
+
+4. 950 MHz speed grade
+======================
+
+The plan of the 950 MHz speed grade was reviewed before its RTL or flow
+changed. The grade is release 1.1 at a ``clk`` period of 1.052 ns on the
+same outline, pins and function. Findings 41 to 45 come from a review of
+the plan before it was filed. The cases of the second round were worked
+with the budgets of the KMC Specification, section 10, recomputed at
+1,052 ps (1,017 ps after the setup uncertainty), and against release
+1.1's signed-off database timed at 1,052 ps at SS on its sign-off
+parasitics, where 149 endpoints fail and the worst slack is -98.3 ps. The
+far-bank read, the next-fetch choice, the issue hold and mode ``shift``
+gave no finding. Each finding is listed below with its fix and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - Every stage of the flow reads the root SDC at 1,176 ps. The flow
+       configuration, the threshold-voltage swap, the repair round and the
+       copy's design file all name it, so a grade built that way is
+       placed and repaired for 1,176 ps.
+     - high
+     - The grade's copy holds the constraints, and its own patch sets the
+       ``clk`` period to 1,052 ps in the copy's flow SDC and design file.
+       Synthesis, floorplan, placement, the tree and its repair, the swap,
+       the repair round, the early check and sign-off read the copy's SDC.
+       The root constraints stay at 1,176 ps.
+     - Stage check of each written SDC and log (the 1,052 ps period and
+       the copy's path), seen to fail once on a stage that reads the root
+       SDC
+   * - 42
+     - The bench takes the ``clk`` period from the design file, 1.176 ns
+       in release 1.1's, so the grade's function is never simulated at
+       1.052 ns, where the ratio of core to ring cycles changes.
+     - medium
+     - The copy's design file gives ``clk`` a period and target of
+       1.052 ns, and the locked bench runs on it with coverage and mutants
+       before any RTL or flow change. An item that fails only through the
+       new ratio to ``ring_clk`` is listed in the pending list with its
+       reason, and the bench is not changed.
+     - Grade bench at 1.052 ns with coverage and mutants, in the trial and
+       in CI
+   * - 43
+     - A die floorplanned and balanced for release 1.1 expects its latency
+       (flops' mean of ``clk`` 310.1, 228.0 and 181.0 ps, of ``ring_clk``
+       133.0, 99.9 and 81.3 ps at SS, TT and FF). A new tree, or one
+       shortened to cut OCV, moves it, and the top's tree is no longer
+       balanced to the block.
+     - high
+     - The flops' mean of each clock stays within 10 ps of release 1.1's
+       at every corner. OCV is cut by common path, not by a shorter tree.
+       The integration notes give the actual shift for the top's hold
+       check.
+     - Clock report of the grade with its table by sink group, compared
+       with release 1.1's clock table (run command_error_3)
+   * - 44
+     - Placed anew, the grade's flops no longer stand where release 1.1's
+       chains were stitched (chain 0 of 705 flops, 801 shift cycles).
+       Release 1.1's chain table, shift length and patterns do not fit it,
+       and a scan check given release 1.1's chain report judges the wrong
+       chains.
+     - medium
+     - The grade keeps the scan plan of nine chains and stitches them on
+       its own placement. Its own chain report feeds the scan check, and
+       the integration notes give its chain table and shift length and
+       state that release 1.1's patterns do not apply.
+     - Scan shift through every chain of the grade's own chain report
+   * - 45
+     - Release 1.0's chain gives the swap's and the repair round's
+       variants, the pre-repair sign-off folder and the configuration
+       variable fixed names, so the grade's steps would read or overwrite
+       the results of releases 1.0 and 1.1.
+     - medium
+     - Each such stage has a variant and folder of the grade's own
+       (``speed_950``), and the grade's sign-off configuration names its
+       own copy, SDC, databases and views.
+     - Dry listing of ``make -n signoff`` with no folder shared between
+       the chains, and ``make signoff`` from a clean checkout giving
+       releases 1.0 and 1.1 as in run clean_14
+   * - 46
+     - Synthesis at 1,052 ps maps exactly as at 1,176 ps. The flow hands
+       the period to ABC as a delay target, but Yosys puts the target
+       only into its own scripts, and the area script that the flow
+       selects has no place for it. With that script an 8-bit multiplier
+       maps to one netlist at targets of 1,176, 1,052 and 200 ps. The
+       check of finding 41 then finds 1,052 ps in the log of a netlist
+       that is release 1.1's synthesis (39,346 cells).
+     - medium
+     - The trial counts no gain from synthesis and compares the grade's
+       synthesis with release 1.1's, cell for cell, before any RTL change.
+       Each class is closed by placement, the tree, threshold voltage,
+       sizing or RTL.
+     - Grade synthesis compared with release 1.1's synthesis of the
+       patched copy
+   * - 47
+     - Placed timing has ideal clocks, so the derates reach the data paths
+       only. At 1,052 ps the tree costs the worst register path 11.6 ps
+       (launch 315.4 ps late, capture 289.0 ps early, 14.8 ps back for
+       common path). It costs the ``cmd_out_ready`` and ``cmd_in_data``
+       paths 45.8 and 41.0 ps, because a port path gets no common-path
+       credit against its reference register (326.0 ps late). These two
+       classes miss by 22.9 and 7.1 ps after the tree and read about
+       +22.9 and +33.9 ps at placement on the same data paths, so the
+       trial's class table leaves them out.
+     - high
+     - The trial's classes are read after the tree and its repair, on
+       propagated clocks, with the release's tree scripts (the tree takes
+       minutes). Before that, placed slack is charged 46 ps on each port
+       path and 12 ps on each register path.
+     - Trial through the tree at 1,052 ps, class table on propagated
+       clocks
+   * - 48
+     - The trial goes on to the tree at -53 ps of placed slack. On one
+       placement at 1,176 ps (runs clean_5 and t5), setup fell from
+       +57.5 ps at placement to +6.8 and +3.2 ps at global route, with
+       slack positive throughout, so no setup repair ran between. The gate
+       then stands for about -105 ps at global route. That is worse than release 1.1's own database at
+       1,052 ps. What is left after routing goes to a repair round whose
+       route stopped with 809 added cells (run clean_10, 167 router
+       markers).
+     - high
+     - The gate is taken at global route on the flow's own figure, set
+       from what the swap and the repair round have closed on this block
+       (finding 49), so that the round adds tens of cells. The placed
+       figure, charged as in finding 47, decides only whether the tree is
+       built.
+     - Grade global route, setup at SS before detailed routing, and the
+       count of cells that the repair round adds
+   * - 49
+     - The scalar ALU class (``head_control`` to ``result_data``,
+       -81.9 ps) is left to placement, the tree, threshold voltage and
+       sizing before any RTL change. In run tree_1 the same class missed
+       by 26.0 ps, the swap took 1,430 cells to SLVT for 16.1 ps and had
+       no swap left, and the repair round gave 15.6 ps more. At 1,052 ps,
+       179 of the 265 cells on the class's worst paths are SLVT already,
+       common path can give back at most 11.4 ps, and the read index
+       reaches the multiplexer through an inverter and three buffers in
+       425 ps.
+     - high
+     - The class is restructured at the trial. The ``a`` and ``b`` fields
+       of each word are decoded into one-hot read selects as the word
+       enters the queue, beside the opcode predecode, where the far-bank
+       read keeps more than 470 ps of slack. The head then drives each
+       select to 32 multiplexer inputs from a flop. No stage is added and
+       no register moves.
+     - Trial class table at 1,052 ps, equivalence check of the
+       restructured RTL, grade sign-off timing at SS
+   * - 50
+     - ``cmd_out_ready`` reaches ``status_entry`` through 444 ps of logic
+       (its port buffer, eight gates and a buffer, two of them driving 31
+       and 10 loads), against 491 ps less setup inside the block.
+       Contrary to the KMC Integration Notes, section 3, neither it nor
+       ``cmd_in_data`` is registered beside its pin. Of its 45.8 ps of
+       clock share, 30.2 ps is the 5% derate on both sides of the mean
+       that the latency target holds. With the status queue at the mean
+       instead of 15.2 ps ahead of it, the path still misses by about
+       8 ps. Clocking the queue 24 ps late takes 24 of the 30 ps of late
+       flop spread (23.2 ps at SS in release 1.1) and costs
+       ``cmd_out_data`` as much.
+     - medium
+     - ``cmd_out_ready`` selects at the last gate of each
+       ``status_entry`` bit between two next values formed from
+       registers, through a buffer tree of its own, and the status queue
+       stands by the command pins. The command decode of
+       ``cmd_in_data[63:60]`` is restructured the same way. The
+       integration notes name both inputs as reaching registers through
+       logic.
+     - Trial through the tree at 1,052 ps, grade sign-off timing at SS of
+       the command port inputs
+   * - 51
+     - Nothing in the release's tree scripts aims at a latency. The
+       balance brings groups to the group mean at three quarters of their
+       order, so the flops' mean is what the tree gives. Two builds of the
+       same RTL and floorplan gave 315.4 and 310.1 ps at SS (runs clean_6
+       and clean_9), insertion at SS read 347.9 ps at global route and
+       333.2 ps at sign-off (runs clean_8 and clean_9), and a tree that
+       deepens common paths moves the mean again. The 10 ps window is
+       first judged at sign-off.
+     - medium
+     - A step after the balance sets the flops' mean of each clock at SS
+       to release 1.1's, by a delay or a size at the root of its tree.
+       Before detailed routing, the clock report compares the means with
+       release 1.1's table on global-route parasitics, less the shift to
+       sign-off that release 1.0's chain shows.
+     - Clock report at global route and at sign-off, compared with
+       release 1.1's clock table
+   * - 52
+     - The grade's target is hold at FF of 0 ps or more. Timed flat inside
+       a top, hold of an ASAP7 block reads 4 to 6 ps worse than alone, so
+       a grade at +1 ps passes its targets and misses in the top's check.
+       The only margin is the repair round's 5 ps in its own estimate, and
+       at 1,052 ps the round reroutes the nets of every cell it resizes or
+       adds for setup. The repair at the tree and global route is given
+       10 ps of hold margin on such estimates, and in run clean_9 sign-off
+       then read -2.3 ps at FF on four endpoints. A wider margin in the
+       round fails its route (finding 48).
+     - medium
+     - Hold at FF of at least +5.0 ps, release 1.1's figure, is a target
+       of the grade, judged at sign-off. A pin under it after the repair
+       round gets a second round on that database with its own sign-off
+       parasitics. The integration notes give the grade's figure beside
+       release 1.1's.
+     - Grade sign-off, hold at FF, and the integration notes' hold figures
+   * - 53
+     - The KMC Specification, section 10, budgets five paths, none of them
+       the read of port C into the status record, which was release 1.0's
+       worst path (+25.5 ps, run clean_9) and holds 102 of the 149 failing
+       endpoints at 1,052 ps. On the worst of them the index takes 522 ps
+       through an inverter and five buffers to the 2,560 multiplexer
+       inputs, the multiplexer 303 ps and the record select 160 ps,
+       against 1,017 ps. The command inputs have no line either.
+     - medium
+     - Section 10 gives both at 1,052 ps, port C to the status record at
+       1,017 ps and the command inputs at 491 ps, each less setup and
+       clock share. It states that the index is steady for two cycles
+       before a data record is taken (the header goes first, and the
+       command buffer holds in its cycle), so the path can take a one-hot
+       select register loaded with the index, or a two-cycle exception
+       through port C with its proof.
+     - KMC Specification, section 10 recomputed at 1,052 ps, trial class
+       table

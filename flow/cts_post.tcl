@@ -42,6 +42,7 @@ estimate_parasitics -placement
 # Port delays count from the registers' mean arrival, which needs the
 # built tree, so the SDC is read again here.
 set ::clock_tree_built 1
+puts "KMC: constraints $::env(KMC_SDC_FILE)"
 source $::env(KMC_SDC_FILE)
 estimate_parasitics -placement
 

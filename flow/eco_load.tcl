@@ -33,6 +33,7 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 
 set ::clock_tree_built 1
 foreach file $::env(KMC_SDC_FILE) {
+  puts "KMC: constraints $file"
   source $file
 }
 

@@ -15,6 +15,8 @@ ODB=""
 SPEF=""
 SPEF_DIR=""
 CORNERS="SS TT FF"
+LATENCY_REFERENCE=""
+LATENCY_TOLERANCE=10
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -26,8 +28,11 @@ while [ $# -gt 0 ]; do
     --work) REPORT=$2/clock_report.txt; shift 2 ;;
     --report) REPORT=$2; shift 2 ;;
     --groups) GROUP_TABLE=$2; shift 2 ;;
+    --latency-reference) LATENCY_REFERENCE=$2; shift 2 ;;
+    --latency-tolerance) LATENCY_TOLERANCE=$2; shift 2 ;;
     *) echo "usage: $0 [--odb FILE] [--spef FILE | --spef-dir DIR | --signoff-dir DIR] [--placement-only]" \
-            "[--work DIR | --report FILE] [--groups FILE]" >&2; exit 2 ;;
+            "[--work DIR | --report FILE] [--groups FILE]" \
+            "[--latency-reference CSV [--latency-tolerance PS]]" >&2; exit 2 ;;
   esac
 done
 
@@ -152,6 +157,25 @@ if [ -n "$CORNERS" ] && [ $missing -eq 0 ]; then
   } >> "$REPORT"
 fi
 [ $missing -eq 0 ] || status=1
+
+# ----------------------------------------------------------------------------
+# Latency seen by the top, against a reference table
+# ----------------------------------------------------------------------------
+
+if [ -n "$LATENCY_REFERENCE" ]; then
+  {
+    echo
+    echo "flops' mean against $LATENCY_REFERENCE"
+    echo
+    if [ $missing -eq 0 ] && [ -n "$CORNERS" ]; then
+      python3 "$ROOT/scripts/latency_compare.py" "$GROUP_TABLE" \
+        --reference "$LATENCY_REFERENCE" --tolerance "$LATENCY_TOLERANCE"
+    else
+      echo "LATENCY FAIL: no sink group table to compare"
+    fi
+  } >> "$REPORT"
+  grep -q "^LATENCY PASS" "$REPORT" || status=1
+fi
 if grep -q '  FAIL' "$REPORT"; then
   status=1
 fi
