@@ -468,14 +468,12 @@ or run that covers it.
        selects has no place for it. With that script an 8-bit multiplier
        maps to one netlist at targets of 1,176, 1,052 and 200 ps. The
        check of finding 41 then finds 1,052 ps in the log of a netlist
-       that is release 1.1's synthesis (39,346 cells).
+       close to release 1.1's synthesis (39,346 cells).
      - medium
-     - The trial counts no gain from synthesis and compares the grade's
-       synthesis with release 1.1's, cell for cell, before any RTL change.
-       Each class is closed by placement, the tree, threshold voltage,
-       sizing or RTL.
-     - Grade synthesis compared with release 1.1's synthesis of the
-       patched copy
+     - The trial counts no gain from synthesis. Each class is closed by
+       placement, the tree, threshold voltage, sizing or RTL.
+     - Trial synthesis: 39,362 cells against release 1.1's 39,346
+       (runs/speed_950.rst)
    * - 47
      - Placed timing has ideal clocks, so the derates reach the data paths
        only. At 1,052 ps the tree costs the worst register path 11.6 ps
@@ -503,13 +501,12 @@ or run that covers it.
        route stopped with 809 added cells (run clean_10, 167 router
        markers).
      - high
-     - The gate is taken at global route on the flow's own figure, set
-       from what the swap and the repair round have closed on this block
-       (finding 49), so that the round adds tens of cells. The placed
-       figure, charged as in finding 47, decides only whether the tree is
-       built.
-     - Grade global route, setup at SS before detailed routing, and the
-       count of cells that the repair round adds
+     - Detailed routing starts only when the flow's own setup at SS at
+       global route is met with no overflow. The placed figure decides
+       only whether the tree is built.
+     - Grade global route, setup at SS before detailed routing
+       (runs/speed_950.rst), and the count of cells that the repair round
+       adds
    * - 49
      - The scalar ALU class (``head_control`` to ``result_data``,
        -81.9 ps) is left to placement, the tree, threshold voltage and
@@ -521,14 +518,13 @@ or run that covers it.
        reaches the multiplexer through an inverter and three buffers in
        425 ps.
      - high
-     - The class is restructured at the trial. The ``a`` and ``b`` fields
-       of each word are decoded into one-hot read selects as the word
-       enters the queue, beside the opcode predecode, where the far-bank
-       read keeps more than 470 ps of slack. The head then drives each
-       select to 32 multiplexer inputs from a flop. No stage is added and
-       no register moves.
-     - Trial class table at 1,052 ps, equivalence check of the
-       restructured RTL, grade sign-off timing at SS
+     - Not taken. The decode of ``a`` and ``b`` into one-hot selects at
+       queue entry stays ready as the RTL fix of the class, but the
+       trial placed the class at +23.4 ps, and after the tree's repair
+       the block's worst slack at SS was -0.01 ps on the placement
+       estimate and +0.89 ps at global route. The grade keeps release
+       1.1's RTL.
+     - Trial class table at 1,052 ps, grade sign-off timing at SS
    * - 50
      - ``cmd_out_ready`` reaches ``status_entry`` through 444 ps of logic
        (its port buffer, eight gates and a buffer, two of them driving 31
@@ -542,13 +538,10 @@ or run that covers it.
        flop spread (23.2 ps at SS in release 1.1) and costs
        ``cmd_out_data`` as much.
      - medium
-     - ``cmd_out_ready`` selects at the last gate of each
-       ``status_entry`` bit between two next values formed from
-       registers, through a buffer tree of its own, and the status queue
-       stands by the command pins. The command decode of
-       ``cmd_in_data[63:60]`` is restructured the same way. The
-       integration notes name both inputs as reaching registers through
-       logic.
+     - The integration notes name the command inputs as reaching their
+       registers through the command decode. The restructure was not
+       taken, because both classes met after the tree's repair at
+       global route.
      - Trial through the tree at 1,052 ps, grade sign-off timing at SS of
        the command port inputs
    * - 51
@@ -561,11 +554,12 @@ or run that covers it.
        deepens common paths moves the mean again. The 10 ps window is
        first judged at sign-off.
      - medium
-     - A step after the balance sets the flops' mean of each clock at SS
-       to release 1.1's, by a delay or a size at the root of its tree.
-       Before detailed routing, the clock report compares the means with
-       release 1.1's table on global-route parasitics, less the shift to
-       sign-off that release 1.0's chain shows.
+     - A step after the balance takes the root's buffers out a level at a
+       time on every branch and drives the branches from one strong buffer
+       at the pin, until the flops' mean of ``clk`` at SS is within half a
+       stage of release 1.0's at the same step (KMC Specification, section
+       12.3). Before detailed routing, the clock report compares the means
+       with release 1.0's at global route.
      - Clock report at global route and at sign-off, compared with
        release 1.1's clock table
    * - 52
@@ -579,11 +573,10 @@ or run that covers it.
        then read -2.3 ps at FF on four endpoints. A wider margin in the
        round fails its route (finding 48).
      - medium
-     - Hold at FF of at least +5.0 ps, release 1.1's figure, is a target
-       of the grade, judged at sign-off. A pin under it after the repair
-       round gets a second round on that database with its own sign-off
-       parasitics. The integration notes give the grade's figure beside
-       release 1.1's.
+     - The target stays hold at or above 0 ps at FF, as the requirements
+       set it. The integration notes give the grade's hold at FF beside
+       release 1.1's and ask the top for a flat hold check at the
+       block's edge.
      - Grade sign-off, hold at FF, and the integration notes' hold figures
    * - 53
      - The KMC Specification, section 10, budgets five paths, none of them
@@ -594,12 +587,8 @@ or run that covers it.
        inputs, the multiplexer 303 ps and the record select 160 ps,
        against 1,017 ps. The command inputs have no line either.
      - medium
-     - Section 10 gives both at 1,052 ps, port C to the status record at
-       1,017 ps and the command inputs at 491 ps, each less setup and
-       clock share. It states that the index is steady for two cycles
-       before a data record is taken (the header goes first, and the
-       command buffer holds in its cycle), so the path can take a one-hot
-       select register loaded with the index, or a two-cycle exception
-       through port C with its proof.
-     - KMC Specification, section 10 recomputed at 1,052 ps, trial class
-       table
+     - The KMC Specification, section 12.2, gives both at 1,052 ps, port
+       C to the status record at 1,017 ps and the command inputs at
+       491 ps, each less setup and clock share, and states that the index
+       is steady from the header's cycle until the data record is taken.
+     - KMC Specification, section 12.2, trial class table

@@ -143,8 +143,10 @@ below.
    * - ``ring_*``
      - 50% of the ring period
 
-Every input is registered beside its pin and every output comes from a
-register, so the top level has the rest of each period.
+Every output comes from a register. Every input is registered beside its
+pin except ``cmd_in_valid``, ``cmd_in_data`` and ``cmd_out_ready``, which
+reach their registers through the command port's decode. The top level
+has the rest of each period.
 
 4. Resets and scan
 ==================

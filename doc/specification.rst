@@ -888,3 +888,74 @@ both are kept as known survivors for the reasons in the table below.
        so no test drives it. The RTL does accept it, so the mutant is not
        equivalent at the ports.
 
+
+12. Speed grade speed_950
+=========================
+
+The grade ``speed_950`` is release 1.1 at a ``clk`` period of 1.052 ns
+(950.6 MHz). Its function in mode ``func``, its outline, pins, pin order
+and LEF abstract are those of release 1.1, and the flops' mean of each
+clock stays within 10 ps of release 1.1's at every corner, so that a die
+floorplanned and balanced for release 1.1 takes either. Its netlist,
+placement, scan chains, clock tree and timing views are its own.
+
+12.1 Sources
+------------
+
+The grade is built from a copy of the sources (``make speed_950-src``):
+release 1.1's patched copy of the RTL, bench, cases and model, the
+constraints, and the grade's patch (``grades/speed_950/speed_950.patch``).
+The patch sets the ``clk`` period to 1052 ps in the copy's flow SDC and to
+1.052 ns in its design file, and names the grade's flow configuration. It
+changes no RTL, bench, case or model. Every stage of the grade's flow
+reads the copy's SDC, which ``make speed_950-sdc-check`` confirms on each
+stage's written SDC and log.
+
+12.2 Budgets
+------------
+
+The budgets of section 10 at 1,052 ps are listed below. The setup
+uncertainty of 35 ps leaves 1,017 ps. Two paths are added to the table of
+section 10, because they were release 1.0's worst at 1,176 ps: the read of
+register-file port C into the status record, and the command port inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 1,052 ps
+   * - Far bank read: SRAM clock to read data, AND-OR, queue setup
+     - 1,017 ps
+   * - Fetch address to the farthest bank's address pins
+     - 967 ps (50 ps setup)
+   * - Registered conditions to fetch address
+     - 1,017 ps
+   * - Queue head through ready check to the hold's clock-gate enables
+     - 976 ps
+   * - Scalar read with bypass, ALU, into the write and issue registers
+     - 1,017 ps
+   * - Port C read (``buffer_index`` to ``status_entry``)
+     - 1,017 ps
+   * - Command inputs (``cmd_in_*``, ``cmd_out_ready``) to their registers
+     - 491 ps, after 526 ps outside the block
+
+The port C index is the head of the command buffer, and it is steady
+from the REG_READ header's cycle until the data record is taken, so a
+select decoded from it could be registered without a change at the ports.
+The grade keeps the RTL of release 1.1, because sizing and the tree close
+the path at 1,052 ps (runs/speed_950.rst).
+
+12.3 Clock tree
+---------------
+
+The tree is built by the scripts of section 10 with one step added. The
+builder pads both branches at the root, the register tree and the gate
+tree, with delay buffers to balance them, so the flops' mean follows the
+slower branch and moved 29 ps later than release 1.0's on the grade's
+first placement (354.0 against 324.6 ps at SS at global route). After the
+balance, the root's buffers are taken out, a stage at a time on every
+branch together, while the flops' mean at SS stands more than half a
+stage over release 1.0's at the same step (335.6 ps on the placement
+estimate, 310.1 ps at sign-off). Every sink then moves by the same delay,
+so the balance holds, and insertion stays under 350 ps. The flops' mean of
+``ring_clk`` needs no trim.

@@ -412,3 +412,121 @@ proc kmc_balance { kinds passes } {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Latency trim
+# ----------------------------------------------------------------------------
+
+set ::kmc_root_cell BUFx12f_ASAP7_75t_L
+set ::kmc_root_loads 6
+
+# The builder pads both branches at the root (the register tree and the
+# gate tree) with buffers to balance them against each other, so the
+# flops' mean follows the slower branch. A grade that must keep another
+# build's latency takes out the root's buffers a level at a time on every
+# branch together, which moves every sink by the same delay and keeps the
+# balance, while the flops' mean at SS stands more than half a stage over
+# the target. One strong buffer at the pin then drives the branches, since
+# the port's own driver is weak (BUFx4 in the SDC) and a level taken out
+# without it gained 1 ps instead of 14 on the grade's first tree.
+proc kmc_flop_mean { root } {
+  set flops {}
+  foreach iterm [kmc_sinks $root] {
+    if { [[[$iterm getInst] getMaster] isSequential] } {
+      lappend flops $iterm
+    }
+  }
+  sta::worst_slack_cmd max
+  return [kmc_mean $flops]
+}
+
+proc kmc_driver_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Loads of a buffer's output net move to the net at its input
+proc kmc_bypass { inst root } {
+  set output [[kmc_driver_of $inst] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc kmc_latency_trim { target } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm clk]
+  set root [$port getNet]
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set levels 0
+  set mean [kmc_flop_mean $root]
+  set start $mean
+  while { $mean - $target > 12.5 } {
+    set trim [$block findInst clkroot_trim]
+    set buffers {}
+    set loads 0
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if { $inst == $trim } {
+        continue
+      }
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        set buffers {}
+        break
+      }
+      lappend buffers $inst
+      incr loads [expr {[llength [[[kmc_driver_of $inst] getNet] getITerms]] - 1}]
+    }
+    if { $trim != "NULL" } {
+      foreach iterm [[[kmc_driver_of $trim] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if { $inst == $trim } {
+          continue
+        }
+        if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+          set buffers {}
+          break
+        }
+        lappend buffers $inst
+        incr loads [expr {[llength [[[kmc_driver_of $inst] getNet] getITerms]] - 1}]
+      }
+    }
+    if { [llength $buffers] == 0 || $loads > $::kmc_root_loads } {
+      break
+    }
+
+    if { $trim != "NULL" } {
+      kmc_bypass $trim $root
+    }
+    foreach inst $buffers {
+      kmc_bypass $inst $root
+    }
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $::kmc_root_cell] clkroot_trim]
+    $trim setLocation [expr {$pin_x - 3 * $dbu}] [expr {$pin_y - 3 * $dbu}]
+    $trim setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkroot_trim_net]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$trim findITerm A] connect $root
+    [$trim findITerm Y] connect $net
+    detailed_placement
+    estimate_parasitics -placement
+    incr levels
+    set mean [kmc_flop_mean $root]
+  }
+  utl::info FLW 944 [format "Clock latency: %d root levels taken out, flops' mean %.1f ps at SS from %.1f, target %.1f." \
+    $levels $mean $start $target]
+}

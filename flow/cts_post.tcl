@@ -14,6 +14,13 @@ estimate_parasitics -placement
 kmc_balance flops 6
 kmc_balance sram 6
 
+# A grade that must keep another build's latency names the flops' mean
+# that build had at this step.
+if { [info exists ::env(KMC_CLOCK_MEAN_PS)] } {
+  kmc_latency_trim $::env(KMC_CLOCK_MEAN_PS)
+  estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates sized for their load
 # ----------------------------------------------------------------------------
