@@ -33,7 +33,8 @@ FLOW_AT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 FLOW = $(call FLOW_AT,$(FLOW_CORES))
 
 .PHONY: synth floorplan place cts grt route finish eco vt-swap flow-clean-floorplan \
-        signoff-chains release-chain \
+        signoff-chains release-chain signoff-kmc-checks signoff-ecos signoff-command_error \
+        signoff-speed_950 \
         flow-clean-place flow-check flow-check-faults signoff own-checks views view-check \
         view-check-faults route-picture
 
@@ -185,27 +186,39 @@ OWN_WORK    ?= build/kmc/checks
 OWN_GDS      = $(patsubst %.odb,%.gds,$(abspath $(OWN_ODB)))
 
 # The whole sign-off run: release 1.0's chain and the 950 MHz grade's chain
-# side by side, release 1.0's sign-off and own checks, the command error
-# ECO on its database with its sign-off and own checks, and then the
-# grade's, whose frozen check starts from release 1.1's database. Every
-# step runs even after a miss, and the target fails if any of them failed.
-# Each step is a line of its own, so that make -n lists the steps and
-# runs no sign-off. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# side by side, then release 1.0's sign-off, whose parasitics the command
+# error ECO reads. Release 1.0's own checks run beside the ECO's build, and
+# the ECO's sign-off and own checks beside the grade's, whose frozen check
+# starts from the ECO's database. Every step runs even after a miss, and
+# the target fails if any of them failed. A step that runs sign-off stands
+# on a line without a sub-make, so that make -n lists it and runs nothing.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FAILS  = build/signoff_failed.txt
+SIGNOFF_FAILS  = $(CURDIR)/build/signoff_failed.txt
+SIGNOFF_SYNC   = --no-print-directory --output-sync=recurse -j2
 signoff:
 	@mkdir -p build; rm -f $(SIGNOFF_FAILS)
 	$(MAKE) --no-print-directory signoff-chains || echo "layout chains" >> $(SIGNOFF_FAILS)
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kmc \
 	  || echo "kmc sign-off" >> $(SIGNOFF_FAILS)
-	$(MAKE) --no-print-directory own-checks || echo "kmc own checks" >> $(SIGNOFF_FAILS)
-	$(MAKE) --no-print-directory command_error || echo "command_error ECO" >> $(SIGNOFF_FAILS)
-	$(MAKE) --no-print-directory command_error-signoff || echo "command_error sign-off" >> $(SIGNOFF_FAILS)
-	$(MAKE) --no-print-directory command_error-checks || echo "command_error own checks" >> $(SIGNOFF_FAILS)
-	$(MAKE) --no-print-directory speed_950-signoff || echo "speed_950 sign-off" >> $(SIGNOFF_FAILS)
-	$(MAKE) --no-print-directory speed_950-checks || echo "speed_950 own checks" >> $(SIGNOFF_FAILS)
+	$(MAKE) $(SIGNOFF_SYNC) signoff-kmc-checks signoff-ecos
 	@if [ -s $(SIGNOFF_FAILS) ]; then echo "make signoff: FAIL in"; sed 's/^/  /' $(SIGNOFF_FAILS); exit 1; fi
 	@echo "make signoff: every step passed"
+
+signoff-kmc-checks:
+	$(MAKE) --no-print-directory -j1 own-checks || echo "kmc own checks" >> $(SIGNOFF_FAILS)
+
+signoff-ecos:
+	$(MAKE) --no-print-directory -j1 command_error || echo "command_error ECO" >> $(SIGNOFF_FAILS)
+	$(MAKE) $(SIGNOFF_SYNC) signoff-command_error signoff-speed_950
+
+signoff-command_error:
+	$(MAKE) --no-print-directory -j1 command_error-signoff || echo "command_error sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 command_error-checks || echo "command_error own checks" >> $(SIGNOFF_FAILS)
+
+signoff-speed_950:
+	$(MAKE) --no-print-directory -j1 speed_950-signoff || echo "speed_950 sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 speed_950-checks || echo "speed_950 own checks" >> $(SIGNOFF_FAILS)
 
 # The two chains share no folder, and each pins its own thread counts. Each
 # runs its stages one at a time.

@@ -24,6 +24,9 @@ set ::clock_tree_built [expr {[llength [get_cells -hierarchical -quiet clkbuf_*]
 foreach file $::env(CLASS_SDC) {
   source $file
 }
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 if { [info exists ::env(CLASS_SPEF)] } {
   read_spef $::env(CLASS_SPEF)
 } else {
