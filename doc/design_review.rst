@@ -468,12 +468,12 @@ or run that covers it.
        selects has no place for it. With that script an 8-bit multiplier
        maps to one netlist at targets of 1,176, 1,052 and 200 ps. The
        check of finding 41 then finds 1,052 ps in the log of a netlist
-       close to release 1.1's synthesis (39,346 cells).
+       that is release 1.1's synthesis (39,346 cells).
      - medium
      - The trial counts no gain from synthesis. Each class is closed by
        placement, the tree, threshold voltage, sizing or RTL.
-     - Trial synthesis: 39,362 cells against release 1.1's 39,346
-       (runs/speed_950.rst)
+     - Trial synthesis: 39,346 cells, the count of release 1.1's
+       synthesis (runs/speed_950.rst)
    * - 47
      - Placed timing has ideal clocks, so the derates reach the data paths
        only. At 1,052 ps the tree costs the worst register path 11.6 ps

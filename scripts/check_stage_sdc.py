@@ -22,10 +22,11 @@ ROUTED = (
 )
 PLACED = ROUTED[:4]
 
-# A repair session on a routed database writes its fill stage anew
+# A repair session on a routed database writes its fill stage anew, and
+# the final report after it writes no SDC of its own
 REPAIRED = {
-    "vt": (("6_1_fill.sdc", "6_vt_swap.log"), ("6_final.sdc", None)),
-    "eco": (("6_1_fill.sdc", "6_eco.log"), ("6_final.sdc", None)),
+    "vt": (("6_1_fill.sdc", "6_vt_swap.log"),),
+    "eco": (("6_1_fill.sdc", "6_eco.log"),),
 }
 
 CONSTRAINT_NAMES = ("kmc_flow.sdc", "kmc_func.sdc", "kmc_shift.sdc")

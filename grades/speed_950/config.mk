@@ -21,8 +21,9 @@ export KMC_SDC_FILE  = $(SDC_FILE)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Flops' mean of clk at SS that release 1.0's tree had after its balance
-# (placement estimate), which sign-off put at 310.1 ps. The grade's tree is
-# trimmed at its root to it, so that a die balanced to release 1.1 keeps
-# its balance (flow/cts_balance.tcl, kmc_latency_trim).
-export KMC_CLOCK_MEAN_PS = 335.6
+# Flops' mean of clk at SS, on the placement estimate after the balance,
+# that lands at release 1.1's 310.1 ps at sign-off. The grade's first
+# trimmed tree stood at 339.6 ps here and at 323.4 ps at sign-off, 16.2 ps
+# lower, so the target is 310.1 + 16.2 ps (flow/cts_balance.tcl,
+# kmc_latency_trim).
+export KMC_CLOCK_MEAN_PS = 326.3

@@ -60,10 +60,10 @@ speed_950-bench: $(SP_SRC)/design.json
 # ----------------------------------------------------------------------------
 
 speed_950-synth: $(SP_SRC)/design.json
-	$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) synth
+	+$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) synth
 
 speed_950-place: $(SP_SRC)/design.json
-	$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) synth floorplan place
+	+$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) synth floorplan place
 
 speed_950-early: speed_950-place
 	signoff run $(SP_CONFIG) --early $(SP_RESULTS)/$(SP_BASE)/3_place.odb --out $(SIGNOFF_OUT)/speed_950_early
@@ -74,13 +74,14 @@ speed_950-flow-check: speed_950-place
 	  --floorplan $(SP_RESULTS)/$(SP_BASE)/2_floorplan.odb
 
 # The chain of release 1.0 at the grade's period: route, sign-off timing of
-# the routed database, threshold-voltage swap and repair round.
+# the routed database, threshold-voltage swap and repair round. The
+# sub-makes are marked with + so that make -n lists their steps.
 $(SP_RESULTS)/$(SP_ECO)/6_final.gds: $(SP_SRC)/design.json
-	$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) synth floorplan place cts grt route finish
+	+$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) synth floorplan place cts grt route finish
 	-signoff run $(SP_CONFIG) -D variant=$(SP_BASE) --only timing --out $(SP_PRE_ECO)
 	test -f $(SP_PRE_ECO)/parasitics/SS.spef -a -f $(SP_PRE_ECO)/parasitics/FF.spef
-	$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) vt-swap VT_VARIANT=$(SP_VT) VT_SIGNOFF=$(SP_PRE_ECO)
-	$(SP_MAKE) FLOW_VARIANT=$(SP_VT) eco ECO_VARIANT=$(SP_ECO) ECO_STEPS='design setup hold' \
+	+$(SP_MAKE) FLOW_VARIANT=$(SP_BASE) vt-swap VT_VARIANT=$(SP_VT) VT_SIGNOFF=$(SP_PRE_ECO)
+	+$(SP_MAKE) FLOW_VARIANT=$(SP_VT) eco ECO_VARIANT=$(SP_ECO) ECO_STEPS='design setup hold' \
 	  ECO_ROUTE=incremental ECO_SIGNOFF=$(SP_PRE_ECO)
 
 speed_950: $(SP_RESULTS)/$(SP_ECO)/6_final.gds
