@@ -161,6 +161,11 @@ into its chain ahead of it, so that chain (chain 0 on release 1.0's
 database) is two flops longer. The ECO writes its own chain report,
 ``scan_chains.txt`` of the variant ``command_error``.
 
+The 17 cells stand in sites that fill and decap cells held in release
+1.0, so the change reaches the front-end layers as well as the metal, and
+release 1.1 needs a full mask set. Release 1.0 holds no spare cells, so a
+later change cannot be made in metal alone either.
+
 5. Routing
 ==========
 

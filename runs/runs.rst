@@ -392,6 +392,46 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,946
      - 2026-12-23, 5893b28
+   * - speed_950, placed
+     - grade trial at 1,052 ps: placement on ideal clocks
+     - -38.6
+     - -375
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - 2026-12-23, 327ec3d
+   * - speed_950, routed
+     - grade through detailed routing with the release's tree (flops'
+       mean 29 ps late); sign-off timing of the routed database, then the
+       swap and repair round
+     - -35.0 routed
+     - not recorded
+     - -0.2
+     - 0
+     - 0 router markers
+     - not recorded
+     - 2026-12-23, 327ec3d
+   * - trim, trim_eco
+     - grade with the first root trim, through the repair round; full
+       sign-off and own checks
+     - +20.1
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,926
+     - 2026-12-23, 0de97d5
+   * - trim2
+     - grade with the root trim at 326.3 ps, through global route at 12
+       threads, to judge the flops' mean
+     - +1.1 (flow, global route)
+     - 0
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+     - 2026-12-23, 4de76e7
 
 2. Records
 ==========
@@ -475,3 +515,9 @@ Each run that decided something has a record of its own, listed below.
      - Release 1.0's own commit passes ``make signoff`` and the release
        bar from its clean checkout, and rebuilds the reference byte for
        byte
+   * - ``speed_950.rst``
+     - The 950 MHz grade: release 1.1 at 1,052 ps fails in the command
+       port and register-file classes, which the grade's own repairs
+       close at placement, the tree and the repair round; the builder's
+       root padding puts the flops' mean 29 ps late, and a root trim aims
+       it at release 1.1's (runs speed_950, trim, trim2)

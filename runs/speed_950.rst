@@ -130,11 +130,19 @@ is a BUFx4.
      - 339.6
      - 326.8 / 241.2 / 192.4
      - 323.4 / 238.7 / 190.5
+   * - Grade, trimmed to 326.3 (run trim2)
+     - 334.3
+     - 321.0 / 236.7 / 189.3
+     - not routed
 
 The first trimmed tree missed the 10 ps window at SS and TT (+13.3 and
 +10.7 ps) with insertion at 349.6 ps, because its estimate fell less to
 sign-off than release 1.0's did (16.2 against 25.5 ps). The target was
-then set from the grade's own offset, 310.1 + 16.2 = 326.3 ps.
+then set from the grade's own offset, 310.1 + 16.2 = 326.3 ps. Run trim2
+took out a third level, for 334.3 ps on the estimate, and read 321.0,
+236.7 and 189.3 ps at global route (SS, TT, FF), 5.8, 4.5 and 3.1 ps
+under run trim, with insertion at 346.6 ps and core skew at 55.4 ps at
+SS.
 
 4. Routed runs
 ==============
