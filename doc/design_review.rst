@@ -557,9 +557,9 @@ or run that covers it.
      - A step after the balance takes the root's buffers out a level at a
        time on every branch and drives the branches from one strong buffer
        at the pin, until the flops' mean of ``clk`` at SS is within half a
-       stage of release 1.0's at the same step (KMC Specification, section
-       12.3). Before detailed routing, the clock report compares the means
-       with release 1.0's at global route.
+       stage of a target set to land at release 1.1's mean at sign-off
+       (KMC Specification, section 12.3). Before detailed routing, the
+       clock report compares the means with release 1.0's at global route.
      - Clock report at global route and at sign-off, compared with
        release 1.1's clock table
    * - 52

@@ -11,7 +11,8 @@ top-right quadrant of the bounding box, holds the stream buffer block of
 the same core. The outline and every pin position are given in the KMC
 Specification, section 9.
 
-Two releases of the block exist, listed below. Release 1.1 is an ECO on
+Two releases of the block exist, listed below, and a 950 MHz speed grade
+of release 1.1 (section 6). Release 1.1 is an ECO on
 the routed database of release 1.0 (KMC Command Error ECO), so its
 outline, pins, pin order, placement and clock tree are those of release
 1.0, with two registers and 15 gates added in fill sites.
@@ -188,3 +189,109 @@ which stand for the die's bumps over the block, so the block's 3% covers
 the drop from the bumps to the cells. A die whose bumps are sparser than
 40 um must share out the drop between the levels. In run clean_9 the
 block's drop was 1.55% on VDD and 1.56% on VSS.
+
+6. Speed grade speed_950
+========================
+
+The grade ``speed_950`` is release 1.1 at a ``clk`` period of 1.052 ns
+(950.6 MHz), built anew from synthesis on release 1.1's floorplan (KMC
+Specification, section 12). Its views are built by ``make
+speed_950-checks`` in ``build/speed_950/views``. It is not signed off
+(README, Releases). A die built for release 1.1 takes either block, and
+what it keeps and what it takes anew are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept from release 1.1
+     - Taken anew from the grade
+   * - Outline, every pin's layer and position, pin order, LEF abstract
+     - Liberty models at SS, TT and FF, netlist, SPEF, SDC by mode
+   * - Function in mode ``func``, every port's cycle behaviour, the port
+       budgets as fractions of the period
+     - Scan chains and shift length, and so the scan patterns
+   * - Clock latency, within 10 ps at every corner
+     - The exact latency below, for the top's hold check
+
+The grade's clock latency from run clean_16 (sign-off's extraction,
+``runs/clean_16_clock_groups.csv``) is listed below beside release 1.1's.
+The top's tree, balanced to release 1.1, sees the block's registers
+shifted by the difference, which it must allow for in its hold check at
+the block's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` flops' mean (ps)
+     - Shift from 1.1 (ps)
+     - Insertion (ps)
+     - ``ring_clk`` flops' mean (ps)
+     - Shift from 1.1 (ps)
+   * - SS
+     - 314.2
+     - +4.1
+     - 341.3
+     - 135.6
+     - +2.6
+   * - TT
+     - 232.0
+     - +4.0
+     - 249.4
+     - 103.3
+     - +3.4
+   * - FF
+     - 185.5
+     - +4.5
+     - 200.4
+     - 84.9
+     - +3.6
+
+The grade's worst hold is +5.2 ps at FF (+10.7 TT, +12.6 SS), and its worst setup at SS is
++14.6 ps. The port budgets are those of section 3 as fractions of the
+1.052 ns period (command 526 ps, broadcast 420.8 ps, conditions 578.6 ps,
+stream status 473.4 ps outside the block).
+
+The grade draws 62.3 mW at 950.6 MHz on the workload run at 1.052 ns
+(run clean_16, an estimate, since each SRAM is charged the 3 mW its view
+states), and its static IR drop is 1.56% with the feed points of section
+5.
+
+The grade's scan chains are stitched on its own placement, so release
+1.1's chain table and patterns do not apply. Its chains are listed below
+from its chain report (``scan_chains.txt`` of variant ``speed_950``). A
+shift takes 800 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk``
+     - 704
+   * - 1
+     - ``clk``
+     - 704
+   * - 2
+     - ``clk``
+     - 704
+   * - 3
+     - ``clk``
+     - 704
+   * - 4
+     - ``clk``
+     - 704
+   * - 5
+     - ``clk``
+     - 704
+   * - 6
+     - ``clk``
+     - 704
+   * - 7
+     - ``clk``
+     - 704
+   * - 8
+     - ``ring_clk``
+     - 253

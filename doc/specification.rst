@@ -942,8 +942,8 @@ register-file port C into the status record, and the command port inputs.
 The port C index is the head of the command buffer, and it is steady
 from the REG_READ header's cycle until the data record is taken, so a
 select decoded from it could be registered without a change at the ports.
-The grade keeps the RTL of release 1.1, because sizing and the tree close
-the path at 1,052 ps (runs/speed_950.rst).
+The grade keeps the RTL of release 1.1, because sizing and the flow's
+repairs close the path at 1,052 ps (run clean_16, +14.6 ps at SS).
 
 12.3 Clock tree
 ---------------
@@ -955,7 +955,8 @@ slower branch and moved 29 ps later than release 1.0's on the grade's
 first placement (354.0 against 324.6 ps at SS at global route). After the
 balance, the root's buffers are taken out, a stage at a time on every
 branch together, while the flops' mean at SS stands more than half a
-stage over release 1.0's at the same step (335.6 ps on the placement
-estimate, 310.1 ps at sign-off). Every sink then moves by the same delay,
+stage over the target (326.3 ps on the placement estimate, which the
+grade's first trimmed tree showed to land at release 1.1's 310.1 ps at
+sign-off). Every sink then moves by the same delay,
 so the balance holds, and insertion stays under 350 ps. The flops' mean of
 ``ring_clk`` needs no trim.

@@ -432,6 +432,17 @@ cells. The runs are listed below.
      - not routed
      - not recorded
      - 2026-12-23, 4de76e7
+   * - clean_16
+     - release 1.2 from a clean checkout: ``make signoff`` exit 0 with
+       release 1.0, the command error ECO and the grade; the grade OPEN on
+       the locked bench's resets run only
+     - +14.6 (grade)
+     - 0
+     - +5.2 (grade)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,925 (grade)
+     - 2026-12-23, 4de76e7
 
 2. Records
 ==========
@@ -521,3 +532,7 @@ Each run that decided something has a record of its own, listed below.
        close at placement, the tree and the repair round; the builder's
        root padding puts the flops' mean 29 ps late, and a root trim aims
        it at release 1.1's (runs speed_950, trim, trim2)
+   * - ``clean_16.rst``
+     - Release 1.2: all three configurations built and judged from one
+       clean checkout; the grade is open only on the locked bench's
+       resets run

@@ -29,3 +29,19 @@ kmc_command_error,setup_slack_ns,0.025677
 kmc_command_error,synth_cells,39346
 kmc_command_error,timed_endpoints,29390
 kmc_command_error,wire_length_um,707706
+kmc_speed_950,bench_broadcasts_per_cycle,1
+kmc_speed_950,broadcast_rate_mhz,950.57
+kmc_speed_950,cell_area_um2,5925.44
+kmc_speed_950,core_area_um2,69149.8
+kmc_speed_950,die_area_um2,69741.4
+kmc_speed_950,excepted_endpoints,812
+kmc_speed_950,exceptions,6
+kmc_speed_950,grade_rate_mhz,950.57
+kmc_speed_950,hold_slack_ns,0.005241
+kmc_speed_950,max_delays_ns,11.052
+kmc_speed_950,period_ns,1.052
+kmc_speed_950,power_mw,62.3091
+kmc_speed_950,setup_slack_ns,0.014575
+kmc_speed_950,synth_cells,39346
+kmc_speed_950,timed_endpoints,29390
+kmc_speed_950,wire_length_um,698959

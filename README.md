@@ -5,141 +5,98 @@ of 256-bit microcode in sixteen 256x128 SRAMs, fetches one word per cycle,
 runs zero-overhead loops including modulo-scheduled loops, waits on eight
 stream buffers and on the conditions of 16 clusters, and broadcasts one
 instruction of six 40-bit slots per cycle to the cluster array. It is one
-flat block on ASAP7 at 850 MHz with an L-shaped outline, instanced eight
-times on the die.
+flat block on ASAP7 with an L-shaped outline, instanced eight times on the
+die.
 
-Release 1.1 adds a command error flag, bit 18 of the status word, as an
-ECO on the routed database of release 1.0.
+![Routed layout of the speed_950 grade](runs/clean_16.png)
 
-![Routed layout](runs/command_error_3.png)
-
-The routed layout of release 1.1 (run `command_error_3`, signal layers M2
-to M7 of its final GDS) is shown above: the SRAM banks stand in the two
+The routed layout of the 950 MHz grade (run `clean_16`, signal layers M2
+to M7 of its final GDS) is shown above. The SRAM banks stand in the two
 arms and the corner square, and the notch (top right), which holds the
-stream buffer block, is empty. The ECO's 17 cells stand beside the command
-port logic and the ring's held copy, at x 70 to 97 um, y 103 to 113 um.
+stream buffer block, is empty.
 
-## Status: release 1.1 signed off
+## Releases
 
-Release 1.1 is commit `5917fc6`: the ECO's patch, script, sign-off
-configuration and records, on top of release 1.0's RTL, constraints and
-flow, which are unchanged and locked. Release 1.0 is commit `5893b28`.
-An earlier version of this README named `5efc6e8` as release 1.0, but at
-that commit `signoff/pending` still listed two own-check misses, and the
-release bar passed only with the recorded figures and the empty list of
-`5893b28`, whose RTL, constraints and flow equal those of `5efc6e8`.
-Release 1.1 is the one commit from whose clean checkout both `make
-signoff` and the release bar passed (run `clean_14`); the commits after
-`5917fc6` add run records, documentation and the database comparison
-(`scripts/odb_digest.py`, `make odb-compare`, and its fault test in `make
-ci`), which no build or sign-off step of either release runs. Release 1.0 is likewise
-the one commit `5893b28`: on its own clean checkout, run `clean_15` gave
-`make signoff` exit 0 (SIGNOFF PASS, 29 groups, record 17 of 17 against
-its recorded figures, every own check passing) and then the release bar
-PASS (29 groups, record 17 of 17), and its final database had the
-reference sha256 `ca1e8721...7bbc` (`runs/clean_15.rst`).
+Each release is one commit from whose clean checkout `make signoff`
+built and judged it. The releases are listed below.
 
-Run `clean_14` is one unbroken `make signoff SIGNOFF_FLAGS=--record` on a
-fresh clone of `5917fc6` with an empty build folder (107 minutes, 8
-threads, 12 in detailed routing): it built release 1.0 and then the ECO on
-its database, and gave **SIGNOFF PASS kmc** (28 groups, record written)
-and **SIGNOFF PASS kmc_command_error** (29 groups, lock, frozen and goals
-among them), with every own check passing on both databases. In the same
-checkout, with the recorded figures and an empty `signoff/pending`, the
-release bars `signoff run signoff/kmc_command_error.toml --release` and
-`signoff run signoff/kmc.toml -D variant=eco --release` gave **SIGNOFF
-PASS** (30 and 29 groups, record 17 of 17 in both)
-(`runs/clean_14.rst`). The netlist views' digests (`d92da99cf6634618`,
-`e2ab17da522d7da5`), the clock tables by sink group and every recorded
-figure equal those of runs `clean_9`, `clean_11` and `command_error_3`,
-so the figures below hold for `clean_14`; the tables name the runs that
-first gave them. Release 1.0's final database of this run did not equal, byte for byte,
-the reference (sha256 `ca1e8721...7bbc`), while run `clean_15` on the same machine
-gave the reference again:
-from global route on, the flow's databases repeat in content but not
-always in bytes. `make odb-compare ODB_A=... ODB_B=...` compares two
-databases by content (instances, nets, guides, wires, special nets), and
-found every stage database of the two runs equal (`runs/clean_14.rst`,
-section 3). The ECO itself was first built and signed off as run
-`command_error_3` (`runs/command_error.rst`), where `make
-view-check-faults` on the ECO's views also failed all nine bad views as it
-must.
+| Release | Commit | Function | `clk` | Verdict | Run |
+|---|---|---|---|---|---|
+| 1.0 | `5893b28` | Release 1.0 | 850 MHz (1.176 ns) | SIGNOFF PASS, release bar PASS | `clean_15` |
+| 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
+| 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 
-The change at the ports is bit 18 of the status word (ring address
-0x80), which release 1.0 reads as 0 (KMC Interface, section 7.3). Scan
-chain 0 holds 705 flops instead of 703. The outline, pins, pin order,
-placement and clock tree of release 1.0 are kept, with the two new
-registers as new sinks. The ECO's own figures, from the frozen check of
-run `command_error_3`, are listed below with their bounds from the KMC
-Command Error ECO, section 7.
+The grade is a new implementation of release 1.1's RTL from synthesis on
+its floorplan: netlist, placement, scan chains, clock tree and timing
+views are its own (KMC Specification, section 12). It is not signed off.
+The locked testbench's resets run stops at 1.052 ns, because one ring
+byte of its synchronizer probe lands within 10 ps of a core edge at this
+ratio of the two periods, where the bench declares the probe undecided.
+The same run passes at 1.1 and 1.176 ns on the same RTL. The bench is
+locked with release 1.1 and not changed, so the run stands in
+`signoff/pending` as a miss, with coverage, mutants and gate simulation,
+which need every run to pass. Every other group of the grade's sign-off
+passes, and so does every own check. The release bar
+(`signoff run signoff/kmc_speed_950.toml --release`) fails on those open
+rows; its run was started after run clean_16 and had not ended when this
+was written.
 
-| ECO figure | Bound | Run `command_error_3` |
-|---|---|---|
-| Cells added | at most 20 | 17 (2 registers, 15 gates), in freed fill sites |
-| Cells removed, resized, moved | 0 | 0, 0, 0 |
-| Nets rerouted | at most 68 | 40 |
-| Equivalence with the patched synthesis | proved | 5,893 registers and 589 outputs |
+## Targets
 
-The targets are listed below for both releases.
+The targets of the requirements are listed below for release 1.1 and the
+grade. Release 1.1's figures are from run `command_error_3`, which
+`clean_14` repeated, and the grade's from run `clean_16`.
 
-| Target | Limit | Release 1.0 (run `clean_11`) | Release 1.1 (run `command_error_3`) |
+| Target | Limit | Release 1.1 | Grade `speed_950` |
 |---|---|---|---|
-| Throughput | 1.0 word per cycle, 850 M/s | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
-| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles (bench `branches`) | 6 cycles |
-| Setup, all modes and corners | slack >= 0 | +25.5 ps SS, +174.7 TT, +246.0 FF | +25.7 ps SS, +172.1 TT, +245.9 FF |
-| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +10.8 ps SS, +8.7 TT, +5.0 FF |
+| `clk` period | 1.176 ns; grade 1.052 ns | 1.176 ns | 1.052 ns |
+| Throughput | 1 broadcast per cycle | 1.000, 850 M/s (bench) | 1.000, 950.6 M/s (bench at 1.052 ns) |
+| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | 6 cycles (same RTL) |
+| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF |
 | Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass |
-| DRC, LVS, routing | clean | DRC deck clean; LVS (metal traced to pins, no device extraction in the kit) and routing clean; the kit has no antenna rules | the same |
+| DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same |
 | Static IR drop | at most 3% per rail | 1.56% | 1.56% |
-| Power at 850 MHz, workload | figure only | 61.07 mW (estimate: 52.25 mW of it is the SRAMs' typical-only view) | 61.08 mW (estimate, as before) |
-| Outline and pins | equal to the frozen table | 349.056 x 199.800 um, L polygon die, 720 pins (pin-check) | equal (pin-check, frozen) |
-| Placed standard cells | about 47,000 (own band +/- 10%) | 46,623 | 46,640 |
-| Core clock insertion delay | at most 350 ps | 333.2 ps SS, 244.1 TT, 197.6 FF (clock report) | 333.2 ps SS, 244.1 TT, 197.6 FF |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 ps SS, 30.9 TT, 27.4 FF | 49.7 ps SS, 30.9 TT, 27.4 FF |
-| Skew split: SRAM lead over the flops' mean | 0 to 35 ps | 14.7 SS, 5.2 TT, 0.2 FF | 14.7 SS, 5.2 TT, 0.2 FF |
-| Skew split: late flop spread | at most 30 ps | 23.2 SS, 16.1 TT, 16.6 FF | 23.2 SS, 16.1 TT, 16.6 FF |
-| Skew split: SRAM pins' spread | at most 12 ps | 11.8 SS, 9.6 TT, 10.3 FF | 11.8 SS, 9.6 TT, 10.3 FF |
-| Hold buffers | under 10% of cell area | 4.79% | 4.79% |
-| SLVT share | at most 32% of cells | 17.0% | 17.0% |
-| Scan shift through all nine chains | every chain intact | 9 chains, 800 shift cycles | 9 chains, 801 shift cycles (chain 0 705 flops, from the ECO's chain report) |
-| Four-state run, outputs after reset | none unknown | pass (`rst` one and three cycles) | pass, on the patched RTL |
-| Hand-off views | equal to the block | LEF, GDS boundary, Liberty corners, netlist and SDC pass (view-check) | pass on the ECO's views, models within 0.04 ps of the block at every corner, netlist sha256 `e2ab17da522d7da5` |
-| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% (eight runs, `command_error` among them) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two known survivors) |
+| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) |
+| Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) |
+| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 |
+| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF |
+| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 |
+| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) |
+| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) |
+| Hold buffers | under 10% of cell area | 4.79% | 5.07% |
+| SLVT share | at most 32% of cells | 17.0% | 18.6% |
+| Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles |
+| Four-state run, outputs after reset | none unknown | pass | pass |
+| Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | resets run fails for the period ratio; coverage and mutants not measurable (pending) |
 
-Every figure on a path through an SRAM rests on its typical-only view, so
-timing and power there are estimates. The clock report reads each sign-off
-run's own extraction, one SPEF a corner; `runs/clean_9_clock_groups.csv`
-is release 1.0's table by sink group, which run `clean_11` repeated, and
-`runs/command_error_3_clock_groups.csv` is release 1.1's (both generated by
-`scripts/clock_report.sh`). `runs/signoff.csv` holds the recorded figures
-of both configurations. The skew split is derived in the KMC
-Specification, section 10.
+Figures on a path through an SRAM rest on its typical-only view, so
+timing and power there are estimates. The clock figures are from the
+clock report on each sign-off run's own extraction
+(`scripts/clock_report.sh`); `runs/clean_16_clock_groups.csv` is the
+grade's table by sink group. `runs/signoff.csv` holds the recorded figures
+of the three configurations.
 
-Closed: everything listed for release 1.0 (specification, interface and
-review, RTL, testbench, constraints, floorplan, placement, scan, clock
-tree, routing, timing in both modes at every corner, the requirement's
-targets, hand-off views and their check, clock report, integration notes),
-and for release 1.1 the review of the change (KMC Design Review, section
-3), the patch with the model, the bench's `command_error` run, coverage and
-mutants on the patched copy, the ECO script, its sign-off configuration
-with the frozen release 1.0 layout and size goals, the own checks and
-hand-off views on the ECO's database, and one unbroken `make signoff` of
-both releases from a clean checkout with both release bars (run
-`clean_14`).
+## Status
 
-Open, with no target missed: the flow's databases do not always repeat
-in bytes from global route on (run `clean_14`), though they repeat in
-content; the cause inside the global-route stage was not traced. Bit 18 belongs to
-the last LAUNCH accepted,
-so two LAUNCHes accepted within one refresh bound (1.5 us) can lose the
-first one's flag before any read, as the change defines it (KMC Design
-Review, findings 31 and 32). The clock tree is the builder's with a balance
-after it, not a trunk drawn from the floorplan. The SRAM pins' spread at SS
-has 0.2 ps left against 12. Hold at FF is +5.0 ps inside the block, and
-flat timing at the top level was not run here (KMC Integration Notes,
-section 3). The ECO's wire-destroy loop repeats the one of the release's
-repair round (`flow/eco.tcl`), which is frozen with release 1.0.
+Closed for release 1.2: the grade's copy and patch, its flow variants and
+folders, the stage check of the period in every stage, the grade's review
+(KMC Design Review, section 4), the trial with its path classes
+(`runs/speed_950.rst`), the tree trimmed to release 1.1's latency, the
+grade's routed database with its sign-off and own checks, and `make
+signoff` of all three configurations from one clean checkout (run
+`clean_16`).
+
+Open: the grade is not signed off, because the locked bench's resets run
+stops at 1.052 ns (above), so its coverage and mutants could not be
+measured at that period. The latency window at SS has 5.5 ps left.
+Release 1.0's database rebuilds in content but not always in bytes from
+global route on. Hold at FF is +5.2 ps inside the grade and was not
+timed flat at a top level (KMC Integration Notes, section 3). The findings
+31 and 32 of release 1.1 (two LAUNCHes within one refresh bound) stand as
+the change defines them.
 
 ### RTL freeze
 
@@ -159,7 +116,10 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/kmc.toml --only lock,design,bench,coverage,mutants`,
 the same checks of the command error ECO on its patched copy
-(`signoff/kmc_command_error.toml`), the flow through placement,
+(`signoff/kmc_command_error.toml`) and of the grade's copy
+(`signoff/kmc_speed_950.toml`), the flow through placement for release
+1.0 and the grade side by side with `signoff --early`, the floorplan check
+and the stage check of the grade,
 `signoff run --early` on the placed database,
 `scripts/check_floorplan.py` on the floorplan and scan targets, and the
 database comparison's fault test on the placed database. Other
@@ -172,11 +132,19 @@ targets:
 | `make flow-check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make cts grt route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Builds what is missing, through the repair chain (`FINAL_VARIANT=eco`, the default; `FINAL_VARIANT=base` stops at the routed database), runs `signoff run signoff/kmc.toml` (both modes, every group) and `make own-checks`, then builds the command error ECO on that database and runs `make command_error-signoff` and `command_error-checks`; fails if any of them failed |
+| `make signoff` | Builds release 1.0's repair chain (`FINAL_VARIANT=eco`) and the grade's chain side by side, runs `signoff run signoff/kmc.toml` and `make own-checks`, builds the command error ECO on release 1.0's database, then the sign-off and own checks of the ECO and of the grade; fails if any step failed |
 | `make command_error-src` | Patched copy of the sources in `build/command_error/src` (`eco/command_error/command_error.patch`, cases generated in the copy) |
 | `make command_error-synth` | Synthesis of the copy with the flow's settings (variant `command_error`), the netlist that equivalence compares |
 | `make command_error` | The ECO script on release 1.0's final database (variant `command_error`), then the flow's final report and GDS |
 | `make command_error-signoff command_error-checks` | `signoff run signoff/kmc_command_error.toml`, and the own checks on the ECO's database, chain report and sign-off folder |
+| `make speed_950-src` | The grade's copy in `build/speed_950/src`: release 1.1's patched copy, the constraints and `grades/speed_950/speed_950.patch` |
+| `make speed_950-bench` | Bench, coverage and mutants of the grade's copy at 1.052 ns |
+| `make speed_950-place speed_950-early speed_950-flow-check` | The grade through placement in `build/speed_950/flow`, `signoff --early` and the floorplan check on it |
+| `make speed_950` | The grade's chain: routed database (variant `speed_950`), pre-repair timing (`build/signoff/speed_950_pre_eco`), swap (`speed_950_vt`) and repair round (`speed_950_eco`), at 7 threads |
+| `make speed_950-signoff speed_950-checks` | `signoff run signoff/kmc_speed_950.toml`, the own checks on the grade's files with the latency compared with release 1.1's table, and the stage check |
+| `make speed_950-sdc-check speed_950-sdc-check-faults` | The 1,052 ps period and the copy's constraints in every stage's SDC and log; and the check run on release 1.0's placement, which must fail |
+| `make speed_950-clock-faults` | A latency table 11 ps off, which the comparison must fail |
+| `scripts/path_classes.tcl` | Failing setup endpoints at SS grouped by start and end unit, with each class's worst path (usage in its header) |
 | `make own-checks` | `make views`, `scan-sim`, `four-state`, `clock-report`, `pin-check`, `targets` and `view-check` on the files named by the `OWN_` variables, each one even after a miss; fails if any of them failed |
 | `make vt-swap` | Threshold-voltage swap on the routed database, as variant `vt` (no wire changes) |
 | `make eco` | Repair round (slew, with routed nets split where the wire sets the slew; setup and hold; unless `ECO_STEPS` leaves some out; port buffers named in `ECO_PORT_BUFFERS`), as variant `eco`: the touched nets are routed with every other wire held (`ECO_ROUTE=held`, the default) or in the database itself (`ECO_ROUTE=incremental`, which the chain uses) |
@@ -221,7 +189,8 @@ first sign-off run, and the report then reads the database's SPEF.
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | The project's own checks |
 | `eco/` | ECOs on the release 1.0 database: patch, script and make rules of each |
-| `signoff/` | Sign-off configurations (release 1.0, the command error ECO, shared settings), locked limits, open items |
+| `grades/` | Speed grades of release 1.1: patch, ORFS configuration and make rules of each |
+| `signoff/` | Sign-off configurations (release 1.0, the command error ECO, the grade, shared settings), locked limits, open items |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table, run records, pictures |
 
