@@ -76,6 +76,12 @@ cycles), the four-state run, the clock report with the latency within
 4.5 ps of release 1.1's, the pin table, 20 of 20 targets and the views
 (netlist digest ``84f7fedcc2715500``).
 
+The release bar on the same clone, ``signoff run
+signoff/kmc_speed_950.toml --release``, gave ``SIGNOFF FAIL kmc_speed_950
+(not signed off): 26 passed; failed: bench, coverage, mutants, gatesim``,
+because a release bar allows no open row. The record check against the
+figures of run clean_16 passed.
+
 A dry listing of ``make -n signoff`` on a clean clone of the same commit
 shows the two chains' folders apart: release 1.0 in ``build/kmc/flow``
 and ``build/signoff/pre_eco``, the grade in ``build/speed_950/src``,

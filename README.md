@@ -37,9 +37,10 @@ locked with release 1.1 and not changed, so the run stands in
 `signoff/pending` as a miss, with coverage, mutants and gate simulation,
 which need every run to pass. Every other group of the grade's sign-off
 passes, and so does every own check. The release bar
-(`signoff run signoff/kmc_speed_950.toml --release`) fails on those open
-rows; its run was started after run clean_16 and had not ended when this
-was written.
+(`signoff run signoff/kmc_speed_950.toml --release`) gives SIGNOFF FAIL on those open
+rows (26 groups passed, the record of run clean_16 among them; failed:
+bench, coverage, mutants, gatesim), since a release bar allows no open
+row.
 
 ## Targets
 
