@@ -405,7 +405,8 @@ ci:
 	$(MAKE) --no-print-directory speed_950-sdc-check-faults
 
 ci-release:
-	$(MAKE) --no-print-directory -j1 ci-function ci-command_error ci-flow ci-early flow-check ci-digest
+	$(MAKE) --no-print-directory -j1 ci-function ci-command_error command_error-patch-check \
+	  command_error-patch-check-faults ci-flow ci-early flow-check ci-digest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci

@@ -54,3 +54,15 @@ max = 1.052
 figure = "grade_rate_mhz"
 value = "bench_broadcasts_per_cycle * 1000 / period_ns"
 min = 950
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Sign-off runs the bench of the grade's copy, so the build remakes the
+# copy from the patched root bench.
+[[fault]]
+name  = "bench_no_stretch"
+patch = "tests/cases/bench_no_stretch.patch"
+build = "make -B speed_950-src"
+fails = "bench"

@@ -17,7 +17,8 @@ CE_REPORTS  = $(FLOW_WORK)/reports/asap7/kmc/$(CE_VARIANT)
 BASE_CHAINS = $(FLOW_WORK)/reports/asap7/kmc/base/scan_chains.txt
 
 .PHONY: command_error-src command_error-synth command_error command_error-signoff \
-        command_error-checks command_error-bench
+        command_error-checks command_error-bench command_error-patch-check \
+        command_error-patch-check-faults
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -39,6 +40,30 @@ command_error-src: $(CE_SRC)/design.json
 
 command_error-bench: $(CE_SRC)/design.json
 	signoff run $(CE_CONFIG) --only design,bench --out $(CE_DIR)/bench
+
+# The copy's patch step accepts fuzz without a word, so a change beside a
+# hunk would alter release 1.1's bench unseen. On a fresh copy of the tree
+# the patch must apply with offsets alone. The fault case changes one
+# context line, which the default fuzz of 2 would accept.
+CE_DRY_RUN = build/command_error/patch_check
+CE_FRESH_COPY = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl tb model design.json $(1)/ && \
+                cp -r tests/cases $(1)/tests/
+CE_APPLIES = patch -d $(1) --dry-run --fuzz=0 -p1 < $(CE_PATCH) > $(1).log 2>&1 && \
+             ! grep -q -i -e fuzz -e failed -e reject -e malformed $(1).log
+
+command_error-patch-check:
+	$(call CE_FRESH_COPY,$(CE_DRY_RUN)/tree)
+	@if $(call CE_APPLIES,$(CE_DRY_RUN)/tree); then \
+	  echo "release 1.1's patch applies with offsets only: $$(grep -c offset $(CE_DRY_RUN)/tree.log) hunks moved"; \
+	else cat $(CE_DRY_RUN)/tree.log; echo "release 1.1's patch needs fuzz or fails"; exit 1; fi
+
+command_error-patch-check-faults:
+	$(call CE_FRESH_COPY,$(CE_DRY_RUN)/moved)
+	sed -i 's#^  real ring_edge_time = 0.0;$$#  real ring_edge_time = 0.0;  // context changed#' $(CE_DRY_RUN)/moved/tb/kmc_tb.sv
+	grep -q "context changed" $(CE_DRY_RUN)/moved/tb/kmc_tb.sv
+	@if $(call CE_APPLIES,$(CE_DRY_RUN)/moved); then \
+	  echo "patch check passed with a changed context line"; exit 1; \
+	fi; echo "patch check failed as expected: $$(grep -m1 -i -e fuzz -e failed $(CE_DRY_RUN)/moved.log)"
 
 # ----------------------------------------------------------------------------
 # Synthesis of the copy with the flow's settings

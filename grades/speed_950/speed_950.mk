@@ -30,7 +30,8 @@ SP_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=$(SP_FLOW_CONFIG) FLOW_WORK=$
 .PHONY: speed_950-src speed_950-bench speed_950-synth speed_950-place speed_950-early \
         speed_950-flow-check speed_950-sdc-check speed_950-sdc-check-placed speed_950-sdc-check-faults \
         speed_950 speed_950-chain ci-speed_950 \
-        speed_950-signoff speed_950-checks speed_950-clock-faults
+        speed_950-signoff speed_950-checks speed_950-clock-faults speed_950-sweep \
+        speed_950-sweep-faults
 
 # ----------------------------------------------------------------------------
 # Copy of the sources
@@ -54,6 +55,37 @@ speed_950-src: $(SP_SRC)/design.json
 
 speed_950-bench: $(SP_SRC)/design.json
 	signoff run $(SP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SP_DIR)/bench
+
+# ----------------------------------------------------------------------------
+# Period sweep of the bench
+# ----------------------------------------------------------------------------
+
+# Every run of the grade's copy at 14 core periods from 1.000 to 1.300 ns.
+# The fault case takes the ring probe's stretch out of a fresh copy of the
+# tree, and the sweep must then fail on the guard at 1.052 ns and at two
+# other periods at least.
+SP_SWEEP       = scripts/ring_sweep.sh --design $(SP_SRC)/design.json
+SP_SWEEP_FAULT = $(SP_DIR)/sweep_fault
+SP_SWEEP_PATCH = tests/cases/bench_no_stretch.patch
+
+speed_950-sweep: $(SP_SRC)/design.json
+	$(SP_SWEEP) --work $(SP_DIR)/sweep | tee $(SP_DIR)/sweep.txt
+
+speed_950-sweep-faults:
+	rm -rf $(SP_SWEEP_FAULT) && mkdir -p $(SP_SWEEP_FAULT)/tree/tests
+	cp -r Makefile rtl tb model constraints design.json eco grades scripts $(SP_SWEEP_FAULT)/tree/
+	cp -r tests/cases $(SP_SWEEP_FAULT)/tree/tests/
+	patch -d $(SP_SWEEP_FAULT)/tree -p1 --fuzz=0 < $(SP_SWEEP_PATCH)
+	$(MAKE) --no-print-directory -C $(SP_SWEEP_FAULT)/tree speed_950-src > $(SP_SWEEP_FAULT)/src.log
+	cd $(SP_SWEEP_FAULT)/tree && $(SP_SWEEP) --work build/sweep > ../sweep.txt 2>&1 || true
+	@guard=$$(grep -c 'FAIL .*ring edge within 10 ps of a core edge' $(SP_SWEEP_FAULT)/sweep.txt || true); \
+	if ! grep -q '^SWEEP FAIL' $(SP_SWEEP_FAULT)/sweep.txt \
+	   || ! grep -q '^1.052 .*ring edge within 10 ps of a core edge' $(SP_SWEEP_FAULT)/sweep.txt \
+	   || [ "$$guard" -lt 3 ]; then \
+	  tail -20 $(SP_SWEEP_FAULT)/sweep.txt; echo "sweep without the stretch failed on the guard in $$guard runs"; exit 1; \
+	fi; \
+	echo "sweep failed as expected without the stretch, on the guard in $$guard runs: \
+	$$(awk '/ring edge within 10 ps/ { print $$1 }' $(SP_SWEEP_FAULT)/sweep.txt | paste -sd' ')"
 
 # ----------------------------------------------------------------------------
 # Flow of the grade
@@ -127,6 +159,7 @@ speed_950-checks: | $(SP_RESULTS)/$(SP_ECO)/6_final.gds
 	  OWN_VIEWS=$(CURDIR)/$(SP_DIR)/views OWN_WORK=$(SP_DIR)/checks \
 	  CLOCK_ARGS="--signoff-dir $(SP_SIGNOFF) $(SP_LATENCY)"
 	$(MAKE) --no-print-directory speed_950-sdc-check
+	$(MAKE) --no-print-directory speed_950-sweep
 
 # A table whose means stand 11 ps off must fail the comparison.
 speed_950-clock-faults:
@@ -144,5 +177,5 @@ speed_950-clock-faults:
 # ----------------------------------------------------------------------------
 
 ci-speed_950:
-	$(MAKE) --no-print-directory -j1 speed_950-bench speed_950-early speed_950-flow-check \
-	  speed_950-sdc-check-placed speed_950-clock-faults
+	$(MAKE) --no-print-directory -j1 speed_950-bench speed_950-sweep speed_950-sweep-faults \
+	  speed_950-early speed_950-flow-check speed_950-sdc-check-placed speed_950-clock-faults
