@@ -592,3 +592,64 @@ or run that covers it.
        491 ps, each less setup and clock share, and states that the index
        is steady from the header's cycle until the data record is taken.
      - KMC Specification, section 12.2, trial class table
+
+5. Ring probe timing
+====================
+
+The change to the testbench's ring probe (KMC Specification, section 11.2)
+was reviewed before the bench changed. The cases were worked at the
+release period of 1.176 ns and the grade's 1.052 ns, where a ring edge
+moves by 8 ps and 12 ps against the ``clk`` edges in two ring cycles, and
+one ring cycle more or less moves byte 5 by 592 ps and 532 ps against them.
+Each finding is listed below with its fix and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - A stretch aimed before the write's start is committed lands one
+       ring cycle early or late, 4 to 6 ps from a ``clk`` edge at both
+       periods, and the guard reads a predicted time that leaves the
+       stretch out.
+     - high
+     - The stretch is computed when the write is committed and is added
+       to ``probe_byte_time``. The bench compares the edge that actually
+       takes byte 5 with that time.
+     - Resets run at 1.052 and 1.176 ns, period sweep, run clean_17
+   * - 55
+     - A fault patch on the root bench never reaches the grade's copied
+       bench, so the fault is not caught and the grade fails ``faults``.
+     - medium
+     - The grade's fault rebuilds the copy from the patched root bench
+       (``make -B speed_950-src``).
+     - Grade sign-off, ``faults``, run clean_17
+   * - 56
+     - Sweep periods whose ring phase steps are coarse (1.000, 1.100 and
+       1.300 ns) pass with the old phase too, so they prove nothing.
+     - medium
+     - The sweep also holds periods at which the old phase fails on the
+       guard, found at steps of 2 ps. Its fault case must fail there.
+     - ``make speed_950-sweep-faults`` in CI (10 of 14 periods fail)
+   * - 57
+     - The probe has one ring write to choose from, because the background
+       packets never write to this node, so choosing among writes cannot
+       work.
+     - medium
+     - The ring clock is moved instead, by the stretch.
+     - Resets run, period sweep
+   * - 58
+     - The copy's patch step accepts fuzz silently, so a bench change
+       beside a hunk alters release 1.1's bench unseen.
+     - medium
+     - CI applies release 1.1's patch to a fresh copy of the tree with
+       ``--dry-run --fuzz=0`` and fails on fuzz or a reject. Its fault
+       case changes one context line, which the default fuzz accepts.
+     - ``make command_error-patch-check command_error-patch-check-faults``
+       in CI

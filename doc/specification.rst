@@ -888,6 +888,42 @@ both are kept as known survivors for the reasons in the table below.
        so no test drives it. The RTL does accept it, so the mutant is not
        equivalent at the ports.
 
+11.2 Ring probe timing
+----------------------
+
+The resets run places six resets on a ring write to this node. The write
+request rises at the ``ring_clk`` edge that takes byte 5 of the write, and
+the bench predicts that edge (``probe_byte_time``) to place edge k. The
+two clocks are asynchronous, so the bench is free to choose their phase.
+The rule below keeps the prediction decidable at any ``clk`` period.
+
+- When the write is committed to the ring, the bench computes a stretch in
+  whole picoseconds that puts byte 5 half a ``clk`` period after a rising
+  edge of ``clk``. The write start is known only then, because the write
+  spacing, a filler packet in flight and the random gap of up to three
+  ring cycles decide it.
+- The stretch lengthens the ``ring_clk`` high phase in which byte 0 is
+  taken. A phase is only ever lengthened, so no ring phase is shorter than
+  5 ns and no ring cycle shorter than 10 ns.
+- The stretch is part of ``probe_byte_time``. The run fails if byte 5 is
+  taken at any other time, within 10 ps of a ``clk`` edge, or under a
+  ``clk`` period other than the one the stretch was computed from. A
+  period command cannot act in between, because a probe holds the script
+  until it ends.
+- The run fails if byte 5 of the write is never taken, and each probe
+  prints the distance of byte 5 from the nearest ``clk`` edge.
+
+The guard of 10 ps and every other check of the ring traffic stand as
+before. The ``ring_clk`` phase bins of ``rst`` are counted from the
+stretched edges. The packet spacing is counted in ring cycles, and no read
+packet has a stretch within the three ring cycles before its address
+byte, so the shadow checks are unchanged.
+
+``make speed_950-sweep`` runs every run of the grade's copy at 14 periods
+from 1.000 to 1.300 ns. Without the stretch (``make
+speed_950-sweep-faults``), the resets run fails on the guard at 10 of them,
+1.052 ns among them.
+
 
 12. Speed grade speed_950
 =========================

@@ -101,10 +101,16 @@ for period in $PERIODS; do
     grep -q '^BENCH PASS' "$log" || verdict=FAIL
     placed=$(grep -c '^ring write with its synchronized request rising' "$log" || true)
     taken=$(grep -c '^ring probe: byte 5 taken' "$log" || true)
-    distances=$(sed -n 's/^ring probe: byte 5 taken at [0-9.]* ns, \([0-9.]*\) ps from the nearest clk edge, stretch \([0-9.]*\) ps$/\1 (\2)/p' "$log" | paste -sd' ')
-    close=$(sed -n 's/^ring probe: byte 5 taken at [0-9.]* ns, \([0-9.]*\) ps from.*/\1/p' "$log" \
-            | awk '$1 < 10' | wc -l)
-    [ "$taken" -eq "$placed" ] && [ "$close" -eq 0 ] || verdict=FAIL
+    pattern='^ring probe: byte 5 taken at [0-9.]* ns, \([0-9.]*\) ps from the nearest clk edge, stretch \([0-9.]*\) ps$'
+    parsed=$(sed -n "s/$pattern/\1/p" "$log" | wc -l)
+    distances=$(sed -n "s/$pattern/\1 (\2)/p" "$log" | paste -sd' ')
+    close=$(sed -n "s/$pattern/\1/p" "$log" | awk '$1 < 10' | wc -l)
+    [ "$taken" -eq "$placed" ] && [ "$parsed" -eq "$taken" ] && [ "$close" -eq 0 ] || verdict=FAIL
+
+    # The resets run places six probes on a ring write.
+    case " $plusargs " in
+      *" +test=resets "*) [ "$taken" -eq 6 ] || verdict=FAIL ;;
+    esac
     if [ "$verdict" = FAIL ]; then
       failed=$((failed + 1))
       first=$(grep -m1 -e 'BENCH FAIL' -e '%Error' "$log" || true)
