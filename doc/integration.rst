@@ -196,9 +196,9 @@ block's drop was 1.55% on VDD and 1.56% on VSS.
 The grade ``speed_950`` is release 1.1 at a ``clk`` period of 1.052 ns
 (950.6 MHz), built anew from synthesis on release 1.1's floorplan (KMC
 Specification, section 12). Its views are built by ``make
-speed_950-checks`` in ``build/speed_950/views``. It is not signed off
-(README, Releases). A die built for release 1.1 takes either block, and
-what it keeps and what it takes anew are listed below.
+speed_950-checks`` in ``build/speed_950/views``. It is signed off as
+release 1.2.1 (README, Releases). A die built for release 1.1 takes
+either block, and what it keeps and what it takes anew are listed below.
 
 .. list-table::
    :header-rows: 1

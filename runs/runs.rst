@@ -443,6 +443,17 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,925 (grade)
      - 2026-12-23, 4de76e7
+   * - clean_17
+     - release 1.2.1 from a clean checkout: ``make signoff`` exit 0 with
+       SIGNOFF PASS of release 1.0, the command error ECO and the grade,
+       after the bench's ring probe change; figures as in clean_16
+     - +14.6 (grade)
+     - 0
+     - +5.2 (grade)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,925 (grade)
+     - 2026-12-23, f0b119d
 
 2. Records
 ==========
@@ -536,3 +547,12 @@ Each run that decided something has a record of its own, listed below.
      - Release 1.2: all three configurations built and judged from one
        clean checkout; the grade is open only on the locked bench's
        resets run
+   * - ``clean_17_sweep.rst``
+     - The ring probe without its stretch fails on the guard at 22 of 151
+       periods from 1.000 to 1.300 ns, 1.052 among them, and at 10 of the
+       sweep's 14; with it every probe lands half a core period from a
+       ``clk`` edge
+   * - ``clean_17.rst``
+     - Release 1.2.1: all three configurations signed off from one clean
+       checkout, the grade with coverage 100% and 28 of 30 and 20 of 20
+       mutants; netlists and figures as in clean_16

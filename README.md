@@ -25,28 +25,28 @@ built and judged it. The releases are listed below.
 | 1.0 | `5893b28` | Release 1.0 | 850 MHz (1.176 ns) | SIGNOFF PASS, release bar PASS | `clean_15` |
 | 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
+| 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
-views are its own (KMC Specification, section 12). It is not signed off.
-The locked testbench's resets run stops at 1.052 ns, because one ring
-byte of its synchronizer probe lands within 10 ps of a core edge at this
-ratio of the two periods, where the bench declares the probe undecided.
-The same run passes at 1.1 and 1.176 ns on the same RTL. The bench is
-locked with release 1.1 and not changed, so the run stands in
-`signoff/pending` as a miss, with coverage, mutants and gate simulation,
-which need every run to pass. Every other group of the grade's sign-off
-passes, and so does every own check. The release bar
-(`signoff run signoff/kmc_speed_950.toml --release`) gives SIGNOFF FAIL on those open
-rows (26 groups passed, the record of run clean_16 among them; failed:
-bench, coverage, mutants, gatesim), since a release bar allows no open
-row.
+views are its own (KMC Specification, section 12). Release 1.2 was not
+signed off, because the testbench's resets run stopped at 1.052 ns. One
+byte of its ring probe landed within 10 ps of a `clk` edge, where the
+bench cannot predict the synchronizer's outcome. In release 1.2.1 the
+bench lengthens one `ring_clk` phase of the probe's write, so that the
+byte is taken half a `clk` period from a `clk` edge at any period (KMC
+Specification, section 11.2). The design, constraints and layouts are
+release 1.2's, and the netlist digests and recorded figures are
+unchanged. Run `clean_17` signed off all three configurations from one
+clean checkout with every own check passing, and the three release bars
+(`signoff run ... --release`) passed on the same clone.
 
 ## Targets
 
 The targets of the requirements are listed below for release 1.1 and the
 grade. Release 1.1's figures are from run `command_error_3`, which
-`clean_14` repeated, and the grade's from run `clean_16`.
+`clean_14` repeated, and the grade's from run `clean_16`, which
+`clean_17` repeated to the recorded digits.
 
 | Target | Limit | Release 1.1 | Grade `speed_950` |
 |---|---|---|---|
@@ -71,7 +71,8 @@ grade. Release 1.1's figures are from run `command_error_3`, which
 | Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles |
 | Four-state run, outputs after reset | none unknown | pass | pass |
 | Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | resets run fails for the period ratio; coverage and mutants not measurable (pending) |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 |
+| Gate simulation | every run on both netlists | pass | pass (run `clean_17`) |
 
 Figures on a path through an SRAM rest on its typical-only view, so
 timing and power there are estimates. The clock figures are from the
@@ -82,22 +83,23 @@ of the three configurations.
 
 ## Status
 
-Closed for release 1.2: the grade's copy and patch, its flow variants and
-folders, the stage check of the period in every stage, the grade's review
-(KMC Design Review, section 4), the trial with its path classes
-(`runs/speed_950.rst`), the tree trimmed to release 1.1's latency, the
-grade's routed database with its sign-off and own checks, and `make
-signoff` of all three configurations from one clean checkout (run
-`clean_16`).
+Closed for release 1.2.1: the ring probe's stretch and its check of the
+actual byte-5 edge, the period sweep of every run at 14 periods from 1.000
+to 1.300 ns and its fault case (10 of them fail without the stretch,
+`runs/clean_17_sweep.rst`), the grade's fault in its sign-off
+configuration, the fuzz-free dry run of release 1.1's patch, the review
+(KMC Design Review, section 5), and `make signoff` of all three
+configurations from one clean checkout (run `clean_17`). `signoff/pending`
+is empty.
 
-Open: the grade is not signed off, because the locked bench's resets run
-stops at 1.052 ns (above), so its coverage and mutants could not be
-measured at that period. The latency window at SS has 5.5 ps left.
-Release 1.0's database rebuilds in content but not always in bytes from
-global route on. Hold at FF is +5.2 ps inside the grade and was not
-timed flat at a top level (KMC Integration Notes, section 3). The findings
-31 and 32 of release 1.1 (two LAUNCHes within one refresh bound) stand as
-the change defines them.
+Open: the grade's latency window at SS has 5.5 ps left of 10, its SRAM
+lead stands at 30.0 of 35 ps and its late flop spread at 27.1 of 30 ps.
+Hold at FF is +5.2 ps inside the grade and was not timed flat at a top
+level (KMC Integration Notes, section 3). Release 1.0's database rebuilds
+in content but not always in bytes from global route on. Release 1.1 is
+an ECO on all layers with no spare cells, so it needs a full mask set.
+The findings 31 and 32 of release 1.1 (two LAUNCHes within one refresh
+bound) stand as the change defines them.
 
 ### RTL freeze
 
@@ -118,13 +120,13 @@ The test command, which CI runs:
 It runs `signoff run signoff/kmc.toml --only lock,design,bench,coverage,mutants`,
 the same checks of the command error ECO on its patched copy
 (`signoff/kmc_command_error.toml`) and of the grade's copy
-(`signoff/kmc_speed_950.toml`), the flow through placement for release
-1.0 and the grade side by side with `signoff --early`, the floorplan check
-and the stage check of the grade,
-`signoff run --early` on the placed database,
-`scripts/check_floorplan.py` on the floorplan and scan targets, and the
-database comparison's fault test on the placed database. Other
-targets:
+(`signoff/kmc_speed_950.toml`), the period sweep of the grade's bench and its
+fault case, the fuzz-free dry run of release 1.1's patch and its fault
+case, the flow through placement for release 1.0 and the grade side by
+side with `signoff --early`, the floorplan check and the stage check of
+the grade, `scripts/check_floorplan.py` on the floorplan and scan
+targets, and the database comparison's fault test on the placed
+database. Other targets:
 
 | Target | Does |
 |---|---|
@@ -140,9 +142,12 @@ targets:
 | `make command_error-signoff command_error-checks` | `signoff run signoff/kmc_command_error.toml`, and the own checks on the ECO's database, chain report and sign-off folder |
 | `make speed_950-src` | The grade's copy in `build/speed_950/src`: release 1.1's patched copy, the constraints and `grades/speed_950/speed_950.patch` |
 | `make speed_950-bench` | Bench, coverage and mutants of the grade's copy at 1.052 ns |
+| `make speed_950-sweep` | Every run of the grade's copy at 14 `clk` periods from 1.000 to 1.300 ns (`scripts/ring_sweep.sh`), with the distance of each ring probe's byte 5 from the nearest `clk` edge |
+| `make speed_950-sweep-faults` | The same sweep on a fresh copy without the probe's stretch, which must fail on the guard at 1.052 ns and at two other periods at least |
+| `make command_error-patch-check command_error-patch-check-faults` | Release 1.1's patch applied to a fresh copy of the tree with `--dry-run --fuzz=0`, which must pass with offsets only; and on a copy with one context line changed, which must fail |
 | `make speed_950-place speed_950-early speed_950-flow-check` | The grade through placement in `build/speed_950/flow`, `signoff --early` and the floorplan check on it |
 | `make speed_950` | The grade's chain: routed database (variant `speed_950`), pre-repair timing (`build/signoff/speed_950_pre_eco`), swap (`speed_950_vt`) and repair round (`speed_950_eco`), at 7 threads |
-| `make speed_950-signoff speed_950-checks` | `signoff run signoff/kmc_speed_950.toml`, the own checks on the grade's files with the latency compared with release 1.1's table, and the stage check |
+| `make speed_950-signoff speed_950-checks` | `signoff run signoff/kmc_speed_950.toml`, the own checks on the grade's files with the latency compared with release 1.1's table, the stage check and the period sweep |
 | `make speed_950-sdc-check speed_950-sdc-check-faults` | The 1,052 ps period and the copy's constraints in every stage's SDC and log; and the check run on release 1.0's placement, which must fail |
 | `make speed_950-clock-faults` | A latency table 11 ps off, which the comparison must fail |
 | `scripts/path_classes.tcl` | Failing setup endpoints at SS grouped by start and end unit, with each class's worst path (usage in its header) |
