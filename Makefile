@@ -33,8 +33,8 @@ FLOW_AT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 FLOW = $(call FLOW_AT,$(FLOW_CORES))
 
 .PHONY: synth floorplan place cts grt route finish eco vt-swap flow-clean-floorplan \
-        signoff-chains release-chain signoff-kmc-checks signoff-ecos signoff-command_error \
-        signoff-speed_950 \
+        signoff-chains release-chain later-chains signoff-kmc-checks signoff-ecos signoff-command_error \
+        signoff-speed_950 signoff-spare \
         flow-clean-place flow-check flow-check-faults signoff own-checks views view-check \
         view-check-faults route-picture
 
@@ -185,13 +185,15 @@ OWN_VIEWS   ?= build/kmc/views
 OWN_WORK    ?= build/kmc/checks
 OWN_GDS      = $(patsubst %.odb,%.gds,$(abspath $(OWN_ODB)))
 
-# The whole sign-off run: release 1.0's chain and the 950 MHz grade's chain
-# side by side, then release 1.0's sign-off, whose parasitics the command
-# error ECO reads. Release 1.0's own checks run beside the ECO's build, and
-# the ECO's sign-off and own checks beside the grade's, whose frozen check
-# starts from the ECO's database. Every step runs even after a miss, and
-# the target fails if any of them failed. A step that runs sign-off stands
-# on a line without a sub-make, so that make -n lists it and runs nothing.
+# The whole sign-off run: release 1.0's chain beside the chains of the 950
+# MHz grade and the spare-cell base, which run one after the other, then
+# release 1.0's sign-off, whose parasitics the command error ECO reads.
+# Release 1.0's own checks run beside the ECO's build, and the ECO's
+# sign-off and own checks beside the grade's, whose frozen check starts
+# from the ECO's database, and the base's, which the launch wait ECO
+# follows. Every step runs even after a miss, and the target fails if any
+# of them failed. A step that runs sign-off stands on a line without a
+# sub-make, so that make -n lists it and runs nothing.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILS  = $(CURDIR)/build/signoff_failed.txt
@@ -210,7 +212,7 @@ signoff-kmc-checks:
 
 signoff-ecos:
 	$(MAKE) --no-print-directory -j1 command_error || echo "command_error ECO" >> $(SIGNOFF_FAILS)
-	$(MAKE) $(SIGNOFF_SYNC) signoff-command_error signoff-speed_950
+	$(MAKE) $(SIGNOFF_SYNC) signoff-command_error signoff-speed_950 signoff-spare
 
 signoff-command_error:
 	$(MAKE) --no-print-directory -j1 command_error-signoff || echo "command_error sign-off" >> $(SIGNOFF_FAILS)
@@ -220,13 +222,26 @@ signoff-speed_950:
 	$(MAKE) --no-print-directory -j1 speed_950-signoff || echo "speed_950 sign-off" >> $(SIGNOFF_FAILS)
 	$(MAKE) --no-print-directory -j1 speed_950-checks || echo "speed_950 own checks" >> $(SIGNOFF_FAILS)
 
-# The two chains share no folder, and each pins its own thread counts. Each
-# runs its stages one at a time.
+# The launch wait ECO reads the base's sign-off parasitics.
+signoff-spare:
+	$(MAKE) --no-print-directory -j1 spare-signoff || echo "spare sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 spare-checks || echo "spare own checks" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 launch_wait || echo "launch_wait ECO" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 launch_wait-signoff || echo "launch_wait sign-off" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 launch_wait-checks || echo "launch_wait own checks" >> $(SIGNOFF_FAILS)
+
+# The chains share no folder, and each pins its own thread counts. Each
+# runs its stages one at a time, and the base's follows the grade's in
+# the second slot, so that no more threads run than the machine has.
 signoff-chains:
-	$(MAKE) --no-print-directory --output-sync=line -j2 release-chain speed_950-chain
+	$(MAKE) --no-print-directory --output-sync=line -j2 release-chain later-chains
 
 release-chain:
 	$(MAKE) --no-print-directory -j1 $(FINAL_RESULTS)/6_final.gds
+
+later-chains:
+	$(MAKE) --no-print-directory -j1 speed_950 || echo "speed_950 chain" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 spare || echo "spare chain" >> $(SIGNOFF_FAILS)
 
 OWN_CHECKS = views scan-sim four-state clock-report pin-check targets view-check
 own-checks:
@@ -398,10 +413,11 @@ early:
 # Continuous integration: function, flow through placement, early checks
 # ----------------------------------------------------------------------------
 
-# Release 1.0 with its ECO, and the grade, side by side. The stage check's
-# fault case reads release 1.0's placement, so it runs after both.
+# Release 1.0 with its ECO, the grade, and the spare-cell base with its
+# ECO, side by side. The stage check's fault case reads release 1.0's
+# placement, so it runs after them.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-release ci-speed_950
+	$(MAKE) --no-print-directory -j3 ci-release ci-speed_950 ci-spare
 	$(MAKE) --no-print-directory speed_950-sdc-check-faults
 
 ci-release:
@@ -476,6 +492,7 @@ picture:
 # ECOs on the release 1.0 database
 # ----------------------------------------------------------------------------
 
+include spare/copy.mk
 include eco/command_error/command_error.mk
 
 # ----------------------------------------------------------------------------
@@ -483,3 +500,10 @@ include eco/command_error/command_error.mk
 # ----------------------------------------------------------------------------
 
 include grades/speed_950/speed_950.mk
+
+# ----------------------------------------------------------------------------
+# Spare-cell base of release 1.1 and its metal-only ECO
+# ----------------------------------------------------------------------------
+
+include spare/spare.mk
+include eco/launch_wait/launch_wait.mk

@@ -365,11 +365,34 @@ The ring addresses are listed below.
      - read
      - 0
 
-The status word holds the address of the last HALT word (bits 10:0), the
-running flag (bit 16), the condition overflow flag (bit 17), the command
-error flag (bit 18) and, from the ring side, the core reset (bit 31,
-section 9). The other bits read 0. Writes to read-only addresses are
-answered and ignored.
+The fields of the status word are listed below. The other bits read 0.
+Writes to read-only addresses are answered and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Bits
+     - Field
+     - Content
+   * - 10:0
+     - Last HALT
+     - Address of the last HALT word
+   * - 16
+     - Running flag
+     - A kernel runs
+   * - 17
+     - Condition overflow flag
+     - A condition result was discarded (section 6)
+   * - 18
+     - Command error flag
+     - An unassigned code preceded the last accepted LAUNCH
+   * - 19
+     - Launch wait flag
+     - The last accepted LAUNCH found a kernel running
+   * - 31
+     - Core reset
+     - The ring leaf of the reset tree is high (section 9)
 
 The command error flag tells whether a command with an unassigned code was
 accepted between the previous accepted LAUNCH (or the last core reset) and
@@ -380,13 +403,51 @@ bits 16 and 17 still describe that kernel. An unassigned code accepted
 after the last LAUNCH counts towards the next one. The flag was added in
 release 1.1, and release 1.0 reads bit 18 as 0.
 
-Bit 18 reaches the shadow at least two core cycles and two ring cycles
-after the edge that accepts the LAUNCH, and at most one refresh bound
-(section 7.4) after it. The testbench measured 23.6 to 193.6 core cycles
-(27.7 to 227.6 ns) at 850 MHz and a 100 MHz ring clock. A read of 0x80 made
-a refresh bound after that edge is therefore certain to show the flag. A
-kernel whose LAUNCH is followed by the next accepted LAUNCH within the
-refresh bound may have its flag overwritten before any read sees it.
+The launch wait flag tells whether the last accepted LAUNCH found a kernel
+running and waited behind it. At each edge that accepts a LAUNCH
+(``cmd_in_valid`` and ``cmd_in_ready`` high, code 0x1) it is loaded with the
+running flag (bit 16) as it stood before that edge. It holds between
+accepted LAUNCHes and is cleared by a core reset. Releases up to 1.3 read
+bit 19 as 0.
+
+The running flag falls at the edge at which the HALT record of its kernel
+is queued. It rises at the second edge after the edge that accepts a
+LAUNCH finding the core idle, the input buffer empty and no microcode half
+waiting to be written. A LAUNCH that waits at the head of the buffer
+behind a kernel raises it at the second edge after it fell. The rule gives
+the values below where a LAUNCH meets a change of the running flag or a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - LAUNCH
+     - Bit 19
+   * - Accepted at edge t+1 or t+2, behind a LAUNCH accepted at edge t
+       that found the core idle and the buffer empty
+     - 0, although it waits behind that kernel. The running flag rises
+       at edge t+2.
+   * - Accepted at the edge at which the running flag falls
+     - 1, although the HALT record of the kernel is queued at that edge
+   * - Offered while ``cmd_in_ready`` is low
+     - Loaded at the edge that accepts it. Behind a full buffer whose head
+       is a LAUNCH waiting for a kernel, it is accepted at the edge at
+       which that LAUNCH raises the running flag, so it reads 0.
+   * - Accepted at edge k of a core reset
+     - The LAUNCH is lost, but the flag takes the running flag for cycles
+       k and k+1 and is cleared from edge k+2 (section 9).
+   * - First one accepted after a core reset
+     - 0
+
+Bits 18 and 19 reach the shadow at least two core cycles and two ring
+cycles after the edge that accepts the LAUNCH, and at most one refresh
+bound (section 7.4) after it. The testbench measured 23.6 to 193.6 core
+cycles (27.7 to 227.6 ns) for bit 18 at 850 MHz and a 100 MHz ring clock. A
+read of 0x80 made a refresh bound after that edge is therefore certain to
+show both flags. A kernel whose LAUNCH is followed by the next accepted
+LAUNCH within the refresh bound may have its flags overwritten before any
+read sees them.
 
 7.4 Crossing to the core
 ------------------------
@@ -436,8 +497,8 @@ listed below.
    * - A HALT with the status queue full
      - The HALT word is held at issue until a record leaves.
    * - Two LAUNCHes accepted within one refresh bound
-     - Bit 18 of the second may overwrite that of the first before a copy
-       of the status word carries it (section 7.3).
+     - Bits 18 and 19 of the second may overwrite those of the first
+       before a copy of the status word carries them (section 7.3).
 
 9. Resets
 =========
@@ -468,8 +529,9 @@ below.
        reported.
    * - k+2 to m+2
      - Every unit holds its reset values: broadcast bits zero, scalar
-       registers zero, counters, flags (the command error flag too) and
-       condition queue cleared. A condition result at the pins is dropped.
+       registers zero, counters, flags (the command error and launch wait
+       flags too) and condition queue cleared. A condition result at the
+       pins is dropped.
    * - m+2
      - ``cmd_in_ready`` rises.
    * - m+3
