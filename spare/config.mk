@@ -1,0 +1,36 @@
+# ============================================================================
+# config.mk : ORFS design configuration for the spare-cell base
+# ============================================================================
+
+SPARE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+include $(SPARE_FLOW_DIR)/../flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The base's copy (make spare-src): release 1.1's RTL with the command
+# error patch. The constraints are the repository's.
+SPARE_SRC := $(KMC_ROOT)/build/spare/src
+
+export VERILOG_FILES = $(addprefix $(SPARE_SRC)/rtl/,$(KMC_RTL))
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Spare clusters are placed after global placement and ahead of the scan
+# stitch. Every register lies within its clock's Manhattan reach of a
+# cluster with flops of that clock (KMC Specification, section 13.2).
+export POST_GLOBAL_PLACE_TCL   = $(SPARE_FLOW_DIR)/place_post.tcl
+export KMC_SPARE_REACH_CLK_UM  = 40
+export KMC_SPARE_REACH_RING_UM = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Flops' mean of clk at SS on the placement estimate after the balance.
+# Release 1.0's tree stood at 335.6 ps here and at 310.1 ps at sign-off,
+# which release 1.1 kept.
+export KMC_CLOCK_MEAN_PS = 335.6
