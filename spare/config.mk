@@ -25,6 +25,7 @@ export VERILOG_FILES = $(addprefix $(SPARE_SRC)/rtl/,$(KMC_RTL))
 export POST_GLOBAL_PLACE_TCL   = $(SPARE_FLOW_DIR)/place_post.tcl
 export KMC_SPARE_REACH_CLK_UM  = 40
 export KMC_SPARE_REACH_RING_UM = 100
+export KMC_SPARE_MARGIN_UM     = 5
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -55,7 +55,7 @@ spare-early: spare-place
 
 spare-flow-check: spare-place
 	openroad -exit -no_splash -no_init -python $(CURDIR)/scripts/check_floorplan.py -- \
-	  --odb $(SPARE_RESULTS)/$(SPARE_BASE)/3_place.odb --config $(SPARE_FLOW_CONFIG) \
+	  --odb $(SPARE_RESULTS)/$(SPARE_BASE)/3_place.odb --config $(FLOW_CONFIG) \
 	  --floorplan $(SPARE_RESULTS)/$(SPARE_BASE)/2_floorplan.odb
 
 # The chain of release 1.0: route, sign-off timing of the routed database,

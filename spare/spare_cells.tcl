@@ -47,10 +47,14 @@ set flop_master SDFHx1_ASAP7_75t_L
 # Inputs of the first half of the row are tied by tie_0, the rest by tie_1
 set first_half {inv_0 inv_1 inv_2 nand2_0 nand3_0 nor2_0 nor3_0 aoi21_0 aoi22_0 oai21_0 aoi221_0}
 
-# Reach of each clock, from the detour that a fix at SS can afford
+# Reach of each clock, from the detour that a fix at SS can afford. The
+# cover aims short of it by a margin, since legalization and repair still
+# move registers, and a cluster stands in the free row segment nearest to
+# its place rather than on it.
+set margin_reach [expr {round($::env(KMC_SPARE_MARGIN_UM) * $dbu)}]
 set reach [dict create \
-  clk      [expr {round($::env(KMC_SPARE_REACH_CLK_UM) * $dbu)}] \
-  ring_clk [expr {round($::env(KMC_SPARE_REACH_RING_UM) * $dbu)}]]
+  clk      [expr {round($::env(KMC_SPARE_REACH_CLK_UM) * $dbu) - $margin_reach}] \
+  ring_clk [expr {round($::env(KMC_SPARE_REACH_RING_UM) * $dbu) - $margin_reach}]]
 
 # ----------------------------------------------------------------------------
 # Registers by clock
@@ -251,16 +255,22 @@ proc kmc_spare_cover { targets candidates existing limit } {
       }
     }
     if { $best < 0 } {
-      set places {}
-      foreach index [lrange [dict keys $open] 0 4] {
-        lassign [lindex $targets $index] x y
-        lappend places [format "(%.1f, %.1f)" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      }
-      utl::error FLW 951 "Spares: [dict size $open] registers lie beyond reach of every allowed place,\
-        at [join $places {, }]."
+      break
     }
     lappend chosen [lindex $candidates $best]
     foreach target [lindex $reach_lists $best] {
+      dict unset open $target
+    }
+  }
+
+  # A register that no allowed place reaches, such as a pin-side register
+  # at the top edge above the left-arm banks, gets a cluster of its own in
+  # the nearest free row segment, wherever that is.
+  while { [dict size $open] > 0 } {
+    set index [lindex [lsort -integer [dict keys $open]] 0]
+    set point [lindex $targets $index]
+    lappend chosen [list {*}$point edge]
+    foreach target [kmc_spare_reached $point $targets $limit] {
       dict unset open $target
     }
   }
@@ -298,7 +308,7 @@ set clock_nets [dict create \
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Each cluster is one row segment at the nearest free place to its point
-proc kmc_spare_place { point width } {
+proc kmc_spare_place { point width strict } {
   variable block
   variable site_width
   variable row_height
@@ -310,11 +320,11 @@ proc kmc_spare_place { point width } {
     if { $dy > 10 * $row_height } {
       continue
     }
-    for { set shift 0 } { $shift <= 80 } { incr shift } {
+    for { set shift 0 } { $shift <= 400 } { incr shift } {
       foreach sign {1 -1} {
         set x0 [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site_width + $sign * $shift) * $site_width}]
         set x1 [expr {$x0 + $width}]
-        if { ![kmc_spare_free $row $x0 $x1] || ![kmc_spare_allowed $x0 [$box yMin] $x1 [$box yMax]] } {
+        if { ![kmc_spare_free $row $x0 $x1] || ($strict && ![kmc_spare_allowed $x0 [$box yMin] $x1 [$box yMax]]) } {
           continue
         }
         set distance [expr {abs($x0 + $width / 2 - $x) + $dy}]
@@ -332,7 +342,7 @@ proc kmc_spare_place { point width } {
 }
 
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
-puts $report [format "%-8s %-9s %-9s %-6s %s" cluster x_um y_um cells flops]
+puts $report [format "%-8s %-9s %-9s %-6s %-6s %s" cluster x_um y_um cells place flops]
 
 set index 0
 foreach cluster $clusters {
@@ -357,7 +367,8 @@ foreach cluster $clusters {
   foreach cell $cells {
     incr width [[kmc_spare_master [lindex $cell 1]] getWidth]
   }
-  lassign [kmc_spare_place $point $width] row x
+  lassign [kmc_spare_place [lrange $point 0 1] $width [expr {[llength $point] == 2}]] row x
+  set x0 $x
   set y [[$row getBBox] yMin]
   set orient [$row getOrient]
   dict lappend fixed_by_row $y [list $x [expr {$x + $width}]]
@@ -414,14 +425,14 @@ foreach cluster $clusters {
     $net setDoNotTouch 1
   }
 
-  puts $report [format "%-8s %-9.3f %-9.3f %-6d %s" $prefix \
-    [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}] \
-    [llength $cells] [lsort [lrange $domains 0 end]]]
+  puts $report [format "%-8s %-9.3f %-9.3f %-6d %-6s %s" $prefix \
+    [expr {double($x0) / $dbu}] [expr {double($y) / $dbu}] \
+    [llength $cells] [expr {[llength $point] == 2 ? "logic" : "edge"}] [lrange $domains 0 end]]
   incr index
 }
 close $report
 
 utl::info FLW 954 "Spares: [llength $clusters] clusters, [llength $ring_points] of them with ring_clk flops,\
-  reach [expr {[dict get $reach clk] / $dbu}] um for clk and [expr {[dict get $reach ring_clk] / $dbu}] um for ring_clk."
+  covered at [expr {[dict get $reach clk] / $dbu}] um for clk and [expr {[dict get $reach ring_clk] / $dbu}] um for ring_clk."
 
 }
