@@ -859,6 +859,13 @@ KMC Interface, independently of the RTL. Its runs are listed below.
        mid-kernel and one- and two-edge pulses with commands around reset
        entry. Every code 0x0 and 0x6 to 0xF is sent, and each flag value is
        read through the ring after the refresh bound
+   * - launch_wait
+     - Release 1.3.1 only, on its patched copy. LAUNCHes accepted while a
+       kernel runs and while idle, one held off by ``cmd_in_ready``, pairs
+       whose second LAUNCH is taken one, two and three edges after the
+       first, the flag held across every other command and a ring write,
+       an idle reset and two mid-kernel resets with LAUNCHes around them.
+       Each flag value is read through the ring after the refresh bound
 
 11.1 Mutants
 ------------
@@ -996,3 +1003,154 @@ grade's first trimmed tree showed to land at release 1.1's 310.1 ps at
 sign-off). Every sink then moves by the same delay,
 so the balance holds, and insertion stays under 350 ps. The flops' mean of
 ``ring_clk`` needs no trim.
+
+
+13. Spare-cell base
+===================
+
+Release 1.3 (configuration ``spare``) is release 1.1's function at 850
+MHz, implemented again from synthesis with clusters of spare cells placed
+among the logic, so that a later change of function can be made on metal
+masks alone. Its outline, pins, pin order and LEF abstract are release
+1.1's, and the flops' mean of each clock stays within 10 ps of release
+1.1's at every corner, so a die floorplanned and balanced for release 1.1
+takes it. Its netlist, placement, scan chains, clock tree and timing views
+are its own. The base is built from a copy of the sources (``make
+spare-src``): the repository's sources with release 1.1's patch, and no
+patch of its own. Its flow is release 1.0's (``spare/config.mk`` includes
+``flow/config.mk``) with the spare stage of section 13.3 and the latency
+trim of section 12.3.
+
+13.1 Cluster contents
+---------------------
+
+Each cluster holds the cells listed below, all of the LVT flavour, in one
+row segment of 12.3 um (13.7 um with four flops). The mix covers every
+gate of release 1.1's command error ECO, either as it stands or with one
+inverter added (AND2 as NAND2, AND3 as NAND3, OR2 as NOR2, AO221 as
+AOI221), and one cluster holds that ECO's whole command side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2 or 4
+     - A register of a fix, scan flop of the cluster's clock
+   * - ``INVx1``
+     - 6
+     - Polarity, the second stage of AND, OR and AO forms
+   * - ``NAND2x1``, ``NAND3x1``
+     - 3, 1
+     - Decodes and qualifiers
+   * - ``NOR2x1``, ``NOR3x1``
+     - 2, 1
+     - Decodes of zero fields
+   * - ``AOI21x1``, ``AOI22x1``, ``AOI211x1``
+     - 1 each
+     - Next state with enable and reset
+   * - ``AOI221x1``
+     - 2
+     - Next state of a loaded register with reset
+   * - ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - Next state of a cleared register
+   * - ``XOR2x1``
+     - 1
+     - Compare and select decodes
+   * - ``BUFx4``
+     - 1
+     - A long new wire
+   * - ``TIELOx1``
+     - 2
+     - The cluster's own ties
+
+13.2 Places and reach
+---------------------
+
+A fix joins a register through a spare that is up to one reach away, so
+the path gains a detour of twice the reach in M2 to M5 wire and two spare
+stages. The flow's signal wire is 32.3 ohm and 0.173 fF per um. A
+``NAND2x1`` at SS adds about 5.1 ps per fF of load and 20 ps of its own.
+At a reach of 40 um the detour of 80 um loads the driving spare with
+about 15 fF, which costs about 96 ps, the wire's own delay adds 18 ps, and
+the second stage about 25 ps. A fix on ``clk`` then spends about 140 ps,
+12% of the period, which the paths that a function fix touches can
+afford. A fix on ``ring_clk``, at 10 ns, can afford far more. Its reach of
+100 um costs about 340 ps and lets the ring unit's cluster also serve the
+ring output registers, which stand beside their pins at the top edge in
+the channel of bank 2, 88 um from the nearest row of the logic. The
+reaches are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reach (Manhattan)
+     - Detour cost at SS
+     - Share of the period
+   * - ``clk``
+     - 40 um
+     - about 140 ps
+     - 12%
+   * - ``ring_clk``
+     - 100 um
+     - about 340 ps
+     - 3.4%
+
+Clusters stand in the rows of the logic. No cluster stands within 4 um of
+a macro, in the channel between two macros of an arm or within 10 um of a
+notch edge, where the bank multiplexer and the pin-side logic are
+densest. Places are chosen on a grid of 4 um after global placement, by a
+cover of the registers: each round takes the place that reaches the most
+registers not yet reached, the first in row order on a tie. The cover
+aims 5 um short of each reach, because legalization and repair still move
+registers after the stage, and a cluster takes the free row segment
+nearest to its place rather than the place itself. The ``ring_clk``
+registers are covered first, and their clusters hold two flops of each
+clock, because the core side of ``kmc_ring`` (the copy registers and the
+handshake) is on ``clk``. Those clusters then count for the ``clk``
+cover. A register that no allowed place reaches gets a cluster of its own
+in the nearest free row segment, wherever that is. This serves the first
+reset register, which the flow places beside the ``rst`` pin at the top
+edge above bank 3, so the stage places that register first. The clusters
+of the base are listed in the KMC Integration Notes, section 7.
+
+13.3 Flow and checks
+--------------------
+
+The spare stage (``spare/spare_cells.tcl``) runs in the hook after global
+placement, ahead of the scan stitch. Its cells are placed fixed on legal
+sites. The gates and the tie cells are ``dont_touch``, and so are the tie
+nets, so that no repair sizes, buffers or moves them. The flops are fixed
+but not ``dont_touch``, because the tree builder stops on a ``dont_touch``
+flop. Each spare flop's clock pin is on its clock's port net when the
+tree is built, so the tree balances it as an ungated sink. Its ``SE`` is
+on ``scan_en``, its ``QN`` has a net of its own, and the stitch then puts
+it on a chain of its clock like any other scan flop. Every gate input and
+each flop's ``D`` are tied low by the cluster's own tie cells, and the
+gate outputs are left open. In mode ``func`` a spare flop captures 0 at
+every edge. It reaches no output, because its ``QN`` drives only the next
+scan input.
+
+``scripts/spare_check.py`` holds the spares to two rules, and ``make
+spare-check`` runs it on any database of the base.
+
+- Listing. The spares as the stage left them (``build/spare/spare_listing.csv``,
+  written from the database after the stitch) must stand unchanged in
+  every later database: the same master, place, orientation and status,
+  each input's source traced back through buffers (a tie cell,
+  ``scan_en``), the clock and the chain (scan input port and predecessor).
+- Reach and area. Every register lies within its clock's reach of a
+  cluster with flops of that clock, and the spares take at most 2% of the
+  standard-cell area.
+
+``make spare-check-faults`` edits the placed database six ways, and the
+named part of the check must fail on each: a spare resized, removed,
+moved by two sites, or with an input moved off its tie (listing), a
+cluster removed that is the only one in reach of some register, and the
+``clk`` flops taken out of the clusters that hold ``ring_clk`` flops
+(reach).

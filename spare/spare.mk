@@ -26,7 +26,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=$(SPARE_FLOW_CONFIG) FLOW_
              FLOW_CORES=$(SPARE_CORES) ROUTE_CORES=$(SPARE_CORES)
 
 .PHONY: spare-src spare-copy-check spare-synth spare-place spare-early spare-flow-check \
-        spare-check spare-check-faults spare spare-chain spare-signoff spare-checks ci-spare
+        spare-check spare-check-faults spare spare-chain spare-signoff spare-checks ci-spare spare-picture
 
 # ----------------------------------------------------------------------------
 # Copy of the sources
@@ -142,3 +142,13 @@ spare-checks: | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
 ci-spare:
 	$(MAKE) --no-print-directory -j1 ci-launch_wait spare-copy-check spare-early spare-flow-check spare-check-faults
 	$(MAKE) --no-print-directory spare-check SPARE_ODB=$(SPARE_RESULTS)/$(SPARE_BASE)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Layout picture with the clusters marked
+# ----------------------------------------------------------------------------
+
+SPARE_PNG ?= runs/spare.png
+spare-picture: | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
+	openroad -exit -no_splash -no_init -python spare/spare_boxes.py -- \
+	  $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.odb $(SPARE_DIR)/marks.json
+	$(PYTHON_EXE) flow/route_picture.py $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds $(SPARE_PNG) $(SPARE_DIR)/marks.json

@@ -10,7 +10,7 @@ LW_SIGNOFF := $(SIGNOFF_OUT)/kmc_launch_wait
 
 .PHONY: launch_wait-src launch_wait-bench launch_wait-copy-check launch_wait-copy-check-faults \
         launch_wait-patch-check launch_wait-patch-check-faults launch_wait-synth launch_wait launch_wait-signoff launch_wait-checks \
-        ci-launch_wait
+        ci-launch_wait launch_wait-picture
 
 # ----------------------------------------------------------------------------
 # Copy of the sources
@@ -120,3 +120,13 @@ launch_wait-patch-check-faults:
 	   ! grep -q -i -e fuzz -e failed -e reject $(LW_DRY_RUN)/moved.log; then \
 	  echo "patch check passed with a changed context line"; exit 1; \
 	fi; echo "patch check failed as expected: $$(grep -m1 -i -e fuzz -e failed $(LW_DRY_RUN)/moved.log)"
+
+# ----------------------------------------------------------------------------
+# Layout picture with the clusters, the connected spares and the nets
+# ----------------------------------------------------------------------------
+
+LW_PNG ?= runs/launch_wait.png
+launch_wait-picture: | $(LW_RESULTS)/6_final.gds
+	openroad -exit -no_splash -no_init -python spare/spare_boxes.py -- \
+	  $(LW_RESULTS)/6_final.odb $(LW_DIR)/marks.json $(LW_RESULTS)/6_eco_changes.txt
+	$(PYTHON_EXE) flow/route_picture.py $(LW_RESULTS)/6_final.gds $(LW_PNG) $(LW_DIR)/marks.json

@@ -1,0 +1,427 @@
+# ============================================================================
+# launch_wait.tcl : launch wait flag from spare cells, metal only
+# ============================================================================
+
+source [file join [file dirname [info script]] .. .. flow eco_load.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Existing logic that the flag joins
+# ----------------------------------------------------------------------------
+
+# Registers are found by their RTL name, the part before the suffix that
+# synthesis appends, with the escapes of the database name taken out.
+# M6 and M7 take no new guide, and the router keeps its top layer, since
+# lowering it on a routed database stops at the old guides (DRT-0155).
+set_global_routing_layer_adjustment M6 1.0
+set_global_routing_layer_adjustment M7 1.0
+global_route -start_incremental
+
+set registers {
+  ready   u_command/cmd_in_ready
+  running u_fetch/running
+  latched u_ring/copy_latched
+  next0   u_ring/copy_next[0]
+  next1   u_ring/copy_next[1]
+  next2   u_ring/copy_next[2]
+  copy19  u_ring/copy_data[19]
+}
+set found [dict create]
+foreach inst [$block getInsts] {
+  set base [lindex [split [string map {\\ {}} [$inst getName]] \$] 0]
+  foreach {key rtl} $registers {
+    if { $base eq $rtl } {
+      if { [dict exists $found $key] } {
+        error "ECO: two registers named $rtl"
+      }
+      dict set found $key $inst
+    }
+  }
+}
+foreach {key rtl} $registers {
+  if { ![dict exists $found $key] } {
+    error "ECO: no register $rtl"
+  }
+}
+
+proc lw_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc lw_net { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net == "NULL" } {
+    error "ECO: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# A net that has a wire or via from V5 up must keep its wire, since M6 and
+# above are frozen masks.
+set frozen_layers {V5 M6 V6 M7 V7 M8 V8 M9}
+proc lw_high_wire { net } {
+  global frozen_layers
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  foreach layer $frozen_layers {
+    if { [lsearch -exact [lw_wire_layers $wire] $layer] >= 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc lw_wire_layers { wire } {
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != "END_DECODE" } {
+    if { $op in {VIA TECH_VIA} } {
+      set via [expr {$op eq "VIA" ? [[$decoder getVia] getName] : [[$decoder getTechVia] getName]}]
+      lappend layers [lindex [split $via _] 0]
+    }
+    lappend layers [[$decoder getLayer] getName]
+  }
+  return [lsort -unique $layers]
+}
+
+# A signal may reach its loads through a buffer tree. The copy whose net
+# has a load nearest to the spare and no wire on the frozen layers is
+# tapped, so that the new wire is short and no frozen wire moves.
+proc lw_nearest_copy { net point } {
+  set best ""
+  set best_distance 0
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend queue [lw_net $inst Y]
+      }
+      if { [lw_high_wire $current] } {
+        continue
+      }
+      lassign [lw_center $inst] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if { $best == "" || $distance < $best_distance } {
+        set best $current
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best == "" } {
+    error "ECO: every copy of [$net getName] has a wire on the frozen layers"
+  }
+  return $best
+}
+
+proc lw_port_net { port point } {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if { $bterm == "NULL" } {
+    error "ECO: no port $port"
+  }
+  return [lw_nearest_copy [$bterm getNet] $point]
+}
+
+set ready_flop   [dict get $found ready]
+set copy_flop    [dict get $found copy19]
+set command_point [lw_center $ready_flop]
+set ring_point    [lw_center $copy_flop]
+
+set valid_net     [lw_port_net cmd_in_valid $command_point]
+set code_net(0)   [lw_port_net {cmd_in_data[60]} $command_point]
+set code_net(1)   [lw_port_net {cmd_in_data[61]} $command_point]
+set code_net(2)   [lw_port_net {cmd_in_data[62]} $command_point]
+set code_net(3)   [lw_port_net {cmd_in_data[63]} $command_point]
+set ready_n_net   [lw_nearest_copy [lw_net $ready_flop QN] $command_point]
+set running_n_net [lw_nearest_copy [lw_net [dict get $found running] QN] $command_point]
+set reset_net     [lw_nearest_copy [$block findNet reset_command] $command_point]
+set start_net     [lw_nearest_copy [lw_net [dict get $found latched] D] $ring_point]
+set next_n_net(0) [lw_nearest_copy [lw_net [dict get $found next0] QN] $ring_point]
+set next_n_net(1) [lw_nearest_copy [lw_net [dict get $found next1] QN] $ring_point]
+set next_n_net(2) [lw_nearest_copy [lw_net [dict get $found next2] QN] $ring_point]
+set copy_d_net    [lw_net $copy_flop D]
+if { [lw_high_wire $copy_d_net] } {
+  error "ECO: the D net of [$copy_flop getName] has a wire on the frozen layers"
+}
+
+foreach name {valid_net ready_n_net running_n_net reset_net start_net copy_d_net} {
+  puts [format "ECO: %-14s %s" $name [[set $name] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A spare is free while every input is still on a tie net of its cluster
+proc lw_free { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![string match spare_*_tie_*_low [$net getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest free spare of a kind. A flop must be clocked from the wanted
+# port through the tree's buffers alone.
+set used {}
+proc lw_take { kind point { clock "" } } {
+  global used
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 } {
+      continue
+    }
+    if { ![lw_free $inst] } {
+      continue
+    }
+    if { $clock ne "" && ([lw_clock_port $inst] ne $clock || [lw_high_wire [lw_net $inst QN]]) } {
+      continue
+    }
+    lassign [lw_center $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if { $best == "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    error "ECO: no free spare $kind"
+  }
+  lappend used $best
+  $best setDoNotTouch 0
+  puts [format "ECO: %-24s %-22s %6.1f um from its logic" [$best getName] \
+    [[$best getMaster] getName] [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  return $best
+}
+
+proc lw_clock_port { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set hops 0 } { $hops < 32 && $net != "NULL" } { incr hops } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Command side
+set ready_inv   [lw_take inv    $command_point]
+set taken_nand  [lw_take nand2  $command_point]
+set upper_nor   [lw_take nor3   $command_point]
+set code_nand   [lw_take nand2  $command_point]
+set launch_nor  [lw_take nor2   $command_point]
+set launch_inv  [lw_take inv    $command_point]
+set flag_next   [lw_take aoi221 $command_point]
+set flag_flop   [lw_take flop   $command_point clk]
+
+# Ring side, at the held copy of status bit 19
+set flag_inv    [lw_take inv    $ring_point]
+set next_nand   [lw_take nand2  $ring_point]
+set select_xor  [lw_take xor2   $ring_point]
+set copy_nand   [lw_take nand3  $ring_point]
+set old_inv     [lw_take inv    $ring_point]
+set bit19_nand  [lw_take nand2  $ring_point]
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+proc lw_new_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if { $net == "NULL" } {
+    error "ECO: net $name exists already"
+  }
+  return $net
+}
+
+# A tie net is dont_touch, so it is released while a pin leaves it and
+# held again afterwards.
+set touched [dict create]
+proc lw_connect { inst pins } {
+  global touched
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if { $old != "NULL" } {
+      dict set touched [$old getName] $old
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $held
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+}
+
+set ready_net     [lw_new_net u_command/launch_wait_ready]
+set taken_n_net   [lw_new_net u_command/launch_wait_taken_n]
+set upper_net     [lw_new_net u_command/launch_wait_upper_zero]
+set code_n_net    [lw_new_net u_command/launch_wait_code_n]
+set launch_net    [lw_new_net u_command/launch_wait_taken_launch]
+set launch_n_net  [lw_new_net u_command/launch_wait_taken_launch_n]
+set flag_d_net    [lw_new_net u_command/launch_wait_d]
+set flag_net      [lw_new_net u_ring/launch_wait_flag]
+set next_low_net  [lw_new_net u_ring/launch_wait_next_low]
+set select_net    [lw_new_net u_ring/launch_wait_select]
+set copy_n_net    [lw_new_net u_ring/launch_wait_copy_n]
+set old_n_net     [lw_new_net u_ring/launch_wait_old_n]
+set bit19_net     [lw_new_net u_ring/launch_wait_bit19]
+
+# The flop holds QN only, and its QN already drives the next flop of its
+# chain, which stays as it is.
+set flag_n_net [lw_net $flag_flop QN]
+
+# taken_launch = valid & ready & code 1 (LAUNCH); flag_d = !rst & (launch ? running : flag)
+lw_connect $ready_inv  [list A $ready_n_net Y $ready_net]
+lw_connect $taken_nand [list A $valid_net B $ready_net Y $taken_n_net]
+lw_connect $upper_nor  [list A $code_net(3) B $code_net(2) C $code_net(1) Y $upper_net]
+lw_connect $code_nand  [list A $upper_net B $code_net(0) Y $code_n_net]
+lw_connect $launch_nor [list A $taken_n_net B $code_n_net Y $launch_net]
+lw_connect $launch_inv [list A $launch_net Y $launch_n_net]
+lw_connect $flag_next  [list A1 $launch_net A2 $running_n_net B1 $launch_n_net B2 $flag_n_net \
+                             C $reset_net Y $flag_d_net]
+lw_connect $flag_flop  [list D $flag_d_net]
+
+# Bit 19 of the held copy takes the flag when the status word is the copy
+# source (copy_next 0, or 5 to 7), and keeps every other term of the base,
+# where that bit is 0.
+lw_connect $flag_inv   [list A $flag_n_net Y $flag_net]
+lw_connect $next_nand  [list A $next_n_net(1) B $next_n_net(0) Y $next_low_net]
+lw_connect $select_xor [list A $next_n_net(2) B $next_low_net Y $select_net]
+lw_connect $copy_nand  [list A $start_net B $select_net C $flag_net Y $copy_n_net]
+lw_connect $old_inv    [list A $copy_d_net Y $old_n_net]
+lw_connect $bit19_nand [list A $old_n_net B $copy_n_net Y $bit19_net]
+lw_connect $copy_flop  [list D $bit19_net]
+
+# Tie nets lose the stubs to the pins taken from them, so they are routed
+# again as well.
+dict for {name net} $touched {
+  if { [lw_high_wire $net] } {
+    error "ECO: net $name has a wire on the frozen layers"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route on M2 to M5
+# ----------------------------------------------------------------------------
+
+set destroyed 0
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental
+
+# A marker that stays after a route frees the nets beside it that have no
+# wire on the frozen layers, and the route runs again, at most three times.
+proc lw_markers { report } {
+  set markers {}
+  if { ![file exists $report] } {
+    return $markers
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend markers [list $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+
+set report $out/6_eco_drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  set markers [lw_markers $report]
+  puts "ECO: route $round left [llength $markers] markers"
+  if { [llength $markers] == 0 } {
+    break
+  }
+  if { $round >= 3 } {
+    error "ECO: [llength $markers] markers after $round routes, the spares cannot make the change on M2 to M5"
+  }
+  set freed 0
+  global_route -start_incremental
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1
+    set box [odb::Rect [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
+                       [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]]
+    foreach inst [$block getInsts] {
+      if { ![[$inst getBBox] intersects $box] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+        incr freed
+      }
+    }
+  }
+  if { $freed == 0 } {
+    error "ECO: [llength $markers] markers and no neighbouring net that may be routed again"
+  }
+  puts "ECO: $freed neighbouring nets routed again"
+  global_route -end_incremental
+}
+
+# Every rerouted net must have stayed under V5
+set high 0
+dict for {name net} $touched {
+  if { [lw_high_wire $net] } {
+    puts "ECO: $name was routed on the frozen layers"
+    incr high
+  }
+}
+if { $high > 0 } {
+  error "ECO: $high rerouted nets reach V5 or above"
+}
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+set file [open $out/6_eco_changes.txt w]
+foreach inst $used {
+  puts $file "connected [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $file "rerouted $name"
+}
+close $file
+
+write_db $out/6_1_fill.odb
+write_sdc -no_timestamp $out/6_1_fill.sdc
