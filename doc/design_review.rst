@@ -653,3 +653,132 @@ it.
        case changes one context line, which the default fuzz accepts.
      - ``make command_error-patch-check command_error-patch-check-faults``
        in CI
+
+6. Spare-cell base and launch wait ECO
+======================================
+
+The plan of release 1.3, a base of release 1.1's function with spare cells
+(``spare``), and of release 1.3.1, a metal-only ECO on it that adds the
+launch wait flag (``launch_wait``), was reviewed before its flow changes,
+its RTL patch and its ECO script were written. Five findings came with the
+plan itself. They stood as 32 to 36 in its first draft and take the
+numbers 59 to 63 here, since 32 to 36 belong to release 1.1 in section 3.
+The cases were then worked through the scan stitch, the tree trim, the own
+checks, the clock report, the ECO's gates against the flag's rule and the
+gate list of release 1.1's ECO. The ties and open outputs pass structure,
+equivalence and LVS as planned, because a spare flop reaches no output in
+mode ``func`` and a spare gate drives no net. The select decode
+(``copy_next`` 0, 5, 6 and 7) and the next states of the flag and of
+``copy_data[19]`` match the rule, reset included. Each finding is listed
+below with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 59
+     - The held-wire route (``flow/held_route.py``) routes on M2 to M7,
+       destroys the whole wire of each touched net and refills, so a fix
+       would change M6 and up and the fill.
+     - high
+     - The ECO has its own route step. New guides avoid M6 and M7, no net
+       with a wire from V5 up is freed, and fill stays in place.
+     - ECO sign-off, ``frozen`` with the held layers
+   * - 60
+     - Release 1.1 did not use the held route. Its incremental route in
+       the database moved neighbours and clock trunks.
+     - medium
+     - A bounded repair frees only the nets beside a router marker that
+       have no wire from V5 up, three rounds at most. Markers that remain
+       stop the ECO.
+     - ECO sign-off, ``routing`` and ``frozen``
+   * - 61
+     - A copy of release 1.1's copy keeps its paths
+       (``build/command_error/src``), which the path rewrite no longer
+       matches, so the new RTL, bench and cases are never read.
+     - high
+     - Every copy is made from the repository's sources with its patches
+       in order and without fuzz. ``scripts/copy_paths.py`` fails a copy
+       that names another configuration's folder.
+     - ``make launch_wait-copy-check-faults`` in CI; the bench's bit 19
+       fault
+   * - 62
+     - Clusters near the ring unit with ``ring_clk`` flops alone leave
+       the unit's ``clk`` registers (``copy_data``, ``copy_next``) with no
+       spare flop in reach, while a reach check blind to the clock passes.
+     - medium
+     - Reach is measured per clock. Clusters that cover ``ring_clk``
+       registers hold flops of both clocks.
+     - Fault ``ring_clk_flops`` of ``make spare-check-faults``
+   * - 63
+     - CI grows toward 30 minutes with a third flow, fault cases and two
+       more benches.
+     - medium
+     - The base's bench is release 1.1's and is not run again. The spare
+       faults are edits of one placed database.
+     - Timed CI run in the run record
+   * - 64
+     - The stitch takes each flop's QN net as the next scan input and
+       creates none, so a spare flop with an open QN cuts its chain.
+     - medium
+     - Each spare flop's QN gets a net at insertion.
+     - Scan shift on the base, chain part of ``make spare-check``
+   * - 65
+     - Release 1.1's command side needs five inverters and two AOI221
+       with at most one inverter a gate, against four and one in the
+       planned cluster. The launch wait ECO needs four NAND2 when its two
+       sides share the nearest cluster.
+     - medium
+     - Six INVx1, three NAND2x1 and two AOI221x1 a cluster. The ECO takes
+       each gate from the nearest cluster with a free one and reports the
+       distance.
+     - ECO script log, ECO record
+   * - 66
+     - A trim aimed at release 1.1's sign-off mean stops up to 12.5 ps
+       over it and then falls 16 to 26 ps more to sign-off, 13.5 ps under
+       the window.
+     - medium
+     - The trim aims at release 1.0's mean on the placement estimate
+       (335.6 ps), which landed at release 1.1's 310.1 ps.
+     - Clock report against release 1.1's table
+   * - 67
+     - The clock report compares the flops' mean only with
+       ``--latency-reference``, so the base's report would pass at any
+       latency.
+     - medium
+     - The base's and the ECO's own checks pass release 1.1's table and
+       10 ps, as the grade's do.
+     - ``make spare-checks``, ``make speed_950-clock-faults``
+   * - 68
+     - ``running`` rises two edges after a LAUNCH into an empty buffer, so
+       a LAUNCH taken one or two edges after another loads 0 though it
+       waits, and one taken at the edge at which the kernel halts loads 1.
+       Cases far from those edges leave a mutant that loads the next
+       ``running`` alive.
+     - medium
+     - The KMC Interface states both cycles. The bench places LAUNCHes at
+       those edges.
+     - ``launch_wait`` run and mutants
+   * - 69
+     - Hold repair rewires the spare flops' scan nets, so a listing by
+       net name fails the base on its own repairs. Removing a cluster
+       whose registers another cluster also reaches passes the reach
+       check.
+     - low
+     - The listing traces inputs through buffers to their source and
+       chains to their port. The fault removes a cluster that is the only
+       one in reach of some register.
+     - ``make spare-check-faults``
+   * - 70
+     - The four-state run simulates the RTL, which holds no spare, so it
+       says nothing about the spare flops or the flag's reset in the
+       netlist.
+     - low
+     - The run record does not count it for them. The flag's reset is
+       proved by equivalence (item ``resets``).
+     - ECO sign-off, ``equiv``
