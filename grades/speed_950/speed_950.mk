@@ -73,7 +73,7 @@ speed_950-sweep: $(SP_SRC)/design.json
 
 speed_950-sweep-faults:
 	rm -rf $(SP_SWEEP_FAULT) && mkdir -p $(SP_SWEEP_FAULT)/tree/tests
-	cp -r Makefile rtl tb model constraints design.json eco grades scripts $(SP_SWEEP_FAULT)/tree/
+	cp -r Makefile rtl tb model constraints design.json eco grades spare scripts $(SP_SWEEP_FAULT)/tree/
 	cp -r tests/cases $(SP_SWEEP_FAULT)/tree/tests/
 	patch -d $(SP_SWEEP_FAULT)/tree -p1 --fuzz=0 < $(SP_SWEEP_PATCH)
 	$(MAKE) --no-print-directory -C $(SP_SWEEP_FAULT)/tree speed_950-src > $(SP_SWEEP_FAULT)/src.log
