@@ -1148,7 +1148,10 @@ spare-check`` runs it on any database of the base.
   cluster with flops of that clock, and the spares take at most 2% of the
   standard-cell area.
 
-``make spare-check-faults`` edits the placed database six ways, and the
+``make spare-check-stages`` holds every saved stage of the chain to the
+listing, from placement through the tree, global and detailed routing to
+the swap and the repair round. ``make spare-check-faults`` edits the
+placed database six ways, and the
 named part of the check must fail on each: a spare resized, removed,
 moved by two sites, or with an input moved off its tie (listing), a
 cluster removed that is the only one in reach of some register, and the

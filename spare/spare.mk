@@ -26,7 +26,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=$(SPARE_FLOW_CONFIG) FLOW_
              FLOW_CORES=$(SPARE_CORES) ROUTE_CORES=$(SPARE_CORES)
 
 .PHONY: spare-src spare-copy-check spare-synth spare-place spare-early spare-flow-check \
-        spare-check spare-check-faults spare spare-chain spare-signoff spare-checks ci-spare spare-picture
+        spare-check spare-check-stages spare-check-faults spare spare-chain spare-signoff spare-checks ci-spare spare-picture
 
 # ----------------------------------------------------------------------------
 # Copy of the sources
@@ -95,6 +95,23 @@ spare-check: $(SPARE_LISTING)
 	$(SPARE_CHECK) --odb $(SPARE_ODB) --listing $(SPARE_LISTING) $(SPARE_REACH) \
 	  --chains $(SPARE_REPORTS)/$(SPARE_BASE)/scan_chains.txt
 
+# Every saved stage of the chain after the spare stage, each held to the
+# listing
+SPARE_STAGES = $(SPARE_BASE)/3_place $(SPARE_BASE)/4_cts $(SPARE_BASE)/5_1_grt $(SPARE_BASE)/5_route \
+               $(SPARE_BASE)/6_final $(SPARE_VT)/6_final $(SPARE_ECO)/6_final
+spare-check-stages: $(SPARE_LISTING)
+	@status=0; \
+	for stage in $(SPARE_STAGES); do \
+	  log=$(SPARE_DIR)/stage_$$(echo $$stage | tr / _).log; \
+	  if $(SPARE_CHECK) --odb $(SPARE_RESULTS)/$$stage.odb --listing $(SPARE_LISTING) > $$log 2>&1 \
+	     && grep -q "^SPARE PASS" $$log; then \
+	    echo "spares unchanged at $$stage: $$(grep '^listing' $$log)"; \
+	  else \
+	    grep "^SPARE FAIL" $$log | head -3; tail -1 $$log; echo "spares changed at $$stage"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Each fault is an edit of one placed database, which the named part of
 # the check must fail.
 SPARE_FAULTS = resized:listing removed:listing rewired:listing moved:listing \
@@ -131,6 +148,7 @@ spare-checks: | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
 	  OWN_VIEWS=$(CURDIR)/$(SPARE_DIR)/views OWN_WORK=$(SPARE_DIR)/checks \
 	  CLOCK_ARGS="--signoff-dir $(SPARE_SIGNOFF) $(SP_LATENCY)"
 	$(MAKE) --no-print-directory spare-check
+	$(MAKE) --no-print-directory spare-check-stages
 
 # ----------------------------------------------------------------------------
 # Continuous integration of the base
