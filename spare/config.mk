@@ -35,3 +35,9 @@ export KMC_SPARE_MARGIN_UM     = 5
 # Release 1.0's tree stood at 335.6 ps here and at 310.1 ps at sign-off,
 # which release 1.1 kept.
 export KMC_CLOCK_MEAN_PS = 335.6
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(SPARE_FLOW_DIR)/final_pre.tcl
