@@ -11,8 +11,9 @@ top-right quadrant of the bounding box, holds the stream buffer block of
 the same core. The outline and every pin position are given in the KMC
 Specification, section 9.
 
-Two releases of the block exist, listed below, and a 950 MHz speed grade
-of release 1.1 (section 6). Release 1.1 is an ECO on
+Two releases of the block exist, listed below, a 950 MHz speed grade
+of release 1.1 (section 6), and a spare-cell base of release 1.1 with a
+metal-only ECO on it (section 7). Release 1.1 is an ECO on
 the routed database of release 1.0 (KMC Command Error ECO), so its
 outline, pins, pin order, placement and clock tree are those of release
 1.0, with two registers and 15 gates added in fill sites.
@@ -295,3 +296,226 @@ shift takes 800 cycles.
    * - 8
      - ``ring_clk``
      - 253
+
+
+7. Spare-cell base and launch wait ECO
+======================================
+
+Release 1.3 is the base for the next mask set: release 1.1's function at
+850 MHz, built anew from synthesis with 23 clusters of spare cells (KMC
+Specification, section 13). Release 1.3.1 is a change of metal alone on
+its routed database that adds the launch wait flag, bit 19 of the status
+word (KMC Launch Wait ECO). A die built for release 1.1 takes either, and
+what it keeps and what it takes anew are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept from release 1.1
+     - Taken anew from the base
+   * - Outline, every pin's layer and position, pin order, LEF abstract
+     - Liberty models at SS, TT and FF, netlist, SPEF, SDC by mode
+   * - Function in mode ``func`` and every port's cycle behaviour (1.3),
+       the same with bit 19 of the status word (1.3.1)
+     - Scan chains and shift length, and so the scan patterns
+   * - Clock latency, within 10 ps at every corner
+     - The exact latency below, for the top's hold check
+
+The clusters are listed below for later fixes, from the spare stage's
+report of the base (``spare_cells.txt`` of variant ``spare``). Each
+holds the cells of the KMC Specification, section 13.1. The position is
+the lower left corner of the cluster's row segment in um. The clusters
+that hold ``ring_clk`` flops stand under the left-arm banks beside the
+ring unit, and the one on the top edge row serves the first reset
+register beside the ``rst`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Position (um)
+     - Region
+     - Cells
+     - Flops
+   * - ``spare_0``
+     - 125.226, 109.350
+     - left arm
+     - 28
+     - 2 ``clk``, 2 ``ring_clk``
+   * - ``spare_1``
+     - 117.234, 105.030
+     - left arm
+     - 28
+     - 2 ``clk``, 2 ``ring_clk``
+   * - ``spare_2``
+     - 133.218, 105.300
+     - left arm
+     - 28
+     - 2 ``clk``, 2 ``ring_clk``
+   * - ``spare_3``
+     - 146.988, 28.350
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_4``
+     - 67.014, 76.950
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_5``
+     - 167.022, 68.850
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_6``
+     - 103.032, 52.650
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_7``
+     - 102.546, 4.050
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_8``
+     - 190.566, 3.780
+     - right arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_9``
+     - 70.578, 101.250
+     - left arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_10``
+     - 51.030, 36.450
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_11``
+     - 111.024, 64.530
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_12``
+     - 179.010, 64.800
+     - right arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_13``
+     - 210.546, 4.050
+     - right arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_14``
+     - 82.566, 4.050
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_15``
+     - 38.502, 109.350
+     - left arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_16``
+     - 138.996, 28.080
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_17``
+     - 78.570, 100.980
+     - left arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_18``
+     - 48.006, 36.180
+     - corner square
+     - 26
+     - 2 ``clk``
+   * - ``spare_19``
+     - 174.582, 4.050
+     - right arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_20``
+     - 50.598, 101.250
+     - left arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_21``
+     - 190.998, 56.700
+     - right arm
+     - 26
+     - 2 ``clk``
+   * - ``spare_22``
+     - 161.946, 198.990
+     - top edge, left arm
+     - 26
+     - 2 ``clk``
+
+The spares cost the figures below on the base of run spare_1 (sign-off's
+power on the workload at 850 MHz, an estimate, and the clock report). A
+spare gate's inputs are tied, so nearly all of the spares' power is the
+clock power of their flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells, area
+     - 604 cells, 76.3 um2, 1.28% of the standard-cell area
+   * - Power at the workload
+     - 50.4 uW, 0.08% of the block's 61.2 mW
+   * - Leakage
+     - 0.56 uW, 0.03% of the block's 2.18 mW
+   * - Clock power
+     - 49.8 uW in the spare flops, 1.7% of the block's 2.89 mW
+   * - ``clk`` sinks
+     - 46 flops added, 5,678 in all
+   * - ``ring_clk`` sinks
+     - 6 flops added, 259 in all
+
+The base's clock latency from run spare_1 (sign-off's extraction,
+``runs/spare_1_clock_groups.csv``) is listed below beside release 1.1's.
+The ``clk`` flops' mean at SS and the ``ring_clk`` flops' mean at SS and
+TT stand more than 10 ps after release 1.1's, so the base does not yet
+meet the latency that a die balanced for release 1.1 expects (README,
+Status). A top that takes the base must allow for the shift below in its
+hold check at the block's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` flops' mean (ps)
+     - Shift from 1.1 (ps)
+     - Insertion (ps)
+     - ``ring_clk`` flops' mean (ps)
+     - Shift from 1.1 (ps)
+   * - SS
+     - 320.4
+     - +10.3
+     - 341.4
+     - 145.3
+     - +12.3
+   * - TT
+     - 236.1
+     - +8.1
+     - 250.9
+     - 110.8
+     - +10.9
+   * - FF
+     - 188.2
+     - +7.2
+     - 204.9
+     - 91.3
+     - +10.0
+
+The base's worst setup at SS is +20.7 ps and its worst hold +1.5 ps at FF
+(+5.8 TT, +5.7 SS), on ``cmd_in_data[25]`` into the command buffer, which
+leaves less than the 4 to 6 ps that flat timing at a top can take (section
+3). Its static IR drop is 1.56%. Its chains are stitched on its own
+placement with the spare flops in them: chains 0 and 4 hold 709 flops,
+chains 1 to 3 and 5 to 7 hold 710 and chain 8 holds 259 on ``ring_clk``,
+so a shift takes 806 cycles.

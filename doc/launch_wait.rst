@@ -39,3 +39,144 @@ rewrites every path to the copy. The bench gains the run ``launch_wait``
 (KMC Specification, section 11). ``make launch_wait-synth`` synthesizes
 the copy with the base's flow settings, and that netlist is the ECO
 configuration's ``files.synth``.
+
+3. Netlist changes
+==================
+
+The ECO script (``eco/launch_wait/launch_wait.tcl``) reads the base's final
+database, the output of its repair round. It finds the logic that the
+flag joins by query and connects spare cells to it. No instance is added,
+removed, moved or resized, and the fill stays as it is. Each gate is taken
+from the nearest cluster that still has a free one of its kind, a spare
+being free while every input is on its cluster's tie net. The flop must be
+clocked from ``clk`` through the tree's buffers alone, and its ``QN`` net
+must have no wire from V5 up. The spares that the script connected on the
+base of run lw_1 are listed below with their distance from the logic they
+serve (the ready register for the command side, ``copy_data[19]`` for the
+ring side).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 44 16
+
+   * - Spare
+     - Cell
+     - Function
+     - Distance (um)
+   * - ``spare_17_inv_1``
+     - INVx1
+     - ``cmd_in_ready`` from its register's QN
+     - 7.8
+   * - ``spare_9_nand2_1``
+     - NAND2x1
+     - Transfer at the port, inverted
+     - 7.6
+   * - ``spare_17_nor3_0``
+     - NOR3x1
+     - Code bits 3:1 all zero
+     - 9.6
+   * - ``spare_9_nand2_2``
+     - NAND2x1
+     - Code 1 (LAUNCH), inverted
+     - 7.9
+   * - ``spare_9_nor2_1``
+     - NOR2x1
+     - Transfer of a LAUNCH
+     - 7.9
+   * - ``spare_17_inv_2``
+     - INVx1
+     - Transfer of a LAUNCH, inverted
+     - 8.0
+   * - ``spare_9_aoi221_1``
+     - AOI221x1
+     - Next state of the flag
+     - 9.4
+   * - ``spare_17_flop_0``
+     - SDFHx1
+     - The flag (``launch_wait``)
+     - 8.7
+   * - ``spare_1_inv_0``
+     - INVx1
+     - The flag from the flop's QN
+     - 9.1
+   * - ``spare_1_nand2_0``
+     - NAND2x1
+     - ``copy_next`` bits 1:0 not both zero
+     - 9.6
+   * - ``spare_1_xor2_0``
+     - XOR2x1
+     - Status word selected (``copy_next`` 0, or 5 to 7)
+     - 16.1
+   * - ``spare_1_nand3_0``
+     - NAND3x1
+     - Flag loaded at a copy start, inverted
+     - 10.1
+   * - ``spare_1_inv_1``
+     - INVx1
+     - Old D input of ``copy_data[19]``, inverted
+     - 9.2
+   * - ``spare_0_nand2_0``
+     - NAND2x1
+     - New D input of ``copy_data[19]``
+     - 17.1
+
+The flop holds ``QN`` only, so its next state is written as
+``AOI221(launch, running_n, launch_n, flag_n, reset)``, which is 0 under
+reset and otherwise ``running`` at a LAUNCH and the flag's own value at
+any other edge. Its ``QN`` still drives the next flop of its scan chain, so
+the chains, the chain table and the shift length are the base's. The new
+D input of ``copy_data[19]`` is the old one ORed with the flag at a copy
+start of the status word. Because bit 19 of the status word is 0 in the
+base, the old input already holds the value for every other source and
+for the hold of the register.
+
+The existing signals are found as in release 1.1's ECO (KMC Command Error
+ECO, section 3): ``cmd_in_valid`` and ``cmd_in_data[63:60]`` at their
+ports, ``cmd_in_ready`` and ``copy_next`` at the QN of their registers,
+``running`` at the QN of ``u_fetch/running``, the reset leaf at
+``reset_command``, and ``copy_start`` at the D input of
+``u_ring/copy_latched``. A signal that reaches its loads through a buffer
+tree is tapped from the copy whose net has a load nearest to the spare and
+no wire on the frozen layers. The script stops if every copy has one.
+
+4. Routing
+==========
+
+Only M2 to M5 may change, so M6 and M7 are given no capacity for new
+global routes (a layer adjustment of 1.0), while the router keeps its top
+layer, because lowering it on a routed database stops at the old guides
+(DRT-0155). The nets whose pins changed lose their wires and are routed
+again between ``global_route -start_incremental`` and ``-end_incremental``,
+and a detailed route of the whole block follows. The tie nets are among
+them, since they lose the stubs to the pins taken from them. No net with a
+wire from V5 up is freed. If markers remain after a route, the nets beside
+each marker that have no such wire are freed and routed again, three
+rounds at most, and markers after the third round stop the ECO. After the
+route every rerouted net is checked again for a wire from V5 up.
+
+5. Frozen items
+===============
+
+The ECO configuration (``signoff/kmc_launch_wait.toml``) includes the
+locked limits and the shared settings, and compares the final layout with
+the base's final database. The frozen items are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Held
+   * - ``base_layers``
+     - The same cells in the same places, fill included
+   * - ``layers``
+     - V5, M6, V6, M7, V7, M8, V8 and M9: every wire, via and fill shape
+   * - ``clock_tree``
+     - The tree's cells, places and sinks
+   * - ports, pins, pin order, outline
+     - As the base
+
+The goals bound ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0. The masks that can change are the wiring layers up
+to M5 and the vias V1 to V4. Every layer from V5 up and every layer of the
+cells, fill included, is the base's.

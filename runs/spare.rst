@@ -61,3 +61,83 @@ first reset register (114.4 um to the next), and the ring fault left
 ``u_ring/copy_data[30]`` 60.9 um from a cluster with ``clk`` flops.
 Placed timing at SS on ideal clocks was +73.1 ps. ``signoff --early``
 and the floorplan check (1,616 items) passed.
+
+2. Routed base (run spare_1)
+============================
+
+Run spare_1 took the placement of run spare_place_5 through release 1.0's
+chain at 7 threads: the tree, global and detailed routing, the pre-repair
+sign-off timing, the threshold-voltage swap and the repair round. The
+figures at each step are listed below, at SS in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - Tree, placement estimate
+     - +27.2
+     - +9.7
+     - 4,085 hold buffers; flops' mean 336.4 ps, no root level taken out
+   * - Global route
+     - +7.9
+     - not recorded
+     - no overflow
+   * - Routed, sign-off (variant ``spare``)
+     - +2.2
+     - +1.5 (FF)
+     - 0 router markers; two pins over the slew limit
+   * - Repair round, sign-off (variant ``spare_eco``)
+     - +20.7
+     - +1.5 (FF)
+     - 7 slew buffers, 4 hold buffers, 0 router markers
+
+The first sign-off of the repaired base failed ``grid`` on 1,104 supply
+pins on no net::
+
+   fail pins: 1104 supply pins are on no net of their kind (global_connect ties
+   cells that were added late): spare_0_inv_1/VDD, spare_0_inv_1/VSS, ...
+
+These were the 552 spare gates and ties, which are ``dont_touch``, and
+``global_connect`` passes over ``dont_touch`` instances. The base's final
+report now releases them for the connection (``spare/final_pre.tcl``), and
+with the report stage run again the sign-off gave::
+
+   SIGNOFF PASS kmc_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It was run with ``--record``. Every own check passed but the clock
+latency. The spare check held all 604 spares unchanged at every saved
+stage, and the clock report measured::
+
+   clk       SS        320.4     310.1   +10.3  FAIL
+   ring_clk  SS        145.3     133.0   +12.3  FAIL
+   ring_clk  TT        110.8      99.9   +10.9  FAIL
+   LATENCY FAIL: 3 of 6 means beyond 10 ps
+
+3. Clock latency
+================
+
+The trim aimed the flops' mean of ``clk`` at release 1.0's 335.6 ps on the
+placement estimate, and the base stood at 336.4 ps, so no root level came
+out. Its fall to sign-off was 16.0 ps, against 25.5 ps for release 1.0 and
+16.2 ps for the grade, so it landed at 320.4 ps. A trim takes out a whole
+root level of about 13 ps, and a level comes out only while the mean
+stands more than 12.5 ps over the target, so the target for this base is
+323 ps rather than 310.1 + 16.0 ps. Run spare_t2 repeated the tree and
+global routing on the same placement with that target, in a scratch work
+folder (``make FLOW_CONFIG=spare/config.mk FLOW_WORK=... FLOW_VARIANT=spare
+FLOW_ARGS=KMC_CLOCK_MEAN_PS=323.0 cts grt`` on a copy of the placed
+results): one level came
+out, and the flops' mean at global route fell from 326.5 to 312.4 ps at
+SS, which at run spare_1's fall from global route to sign-off (6.1 ps)
+lands about 306 ps, within the window. Insertion rose to 349.1 ps at
+global route against 347.2 ps.
+
+The ``ring_clk`` tree has no trim. Its four levels are those of release
+1.1 (one BUFx8, four root buffers, 37 BUFx8, then the leaves), yet its
+flops' mean stands 12.3 ps later at SS, and run spare_t2 left it as it
+was (159.8 ps at global route). The cause was not found in this run, and
+the base's chain was not repeated with the new ``clk`` target, so the
+latency stays open (``signoff/pending``).

@@ -69,19 +69,14 @@ $(LW_RESULTS)/1_2_yosys.v: $(LW_SRC)/design.json
 
 launch_wait-synth: $(LW_RESULTS)/1_2_yosys.v
 
-# The session reads the base's sign-off parasitics, as release 1.1's ECO
-# did, since an extraction in the same session left the router with
-# markers against unchanged wires. The chains are the base's.
-BASE_SPEF = $(SPARE_SIGNOFF)/parasitics
+# The script reads the base's final database alone and takes its
+# constraints as they stand. The chains are the base's.
 $(LW_RESULTS)/6_final.gds: $(LW_RESULTS)/1_2_yosys.v $(LW_SCRIPT) | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
-	test -f $(BASE_SPEF)/SS.spef -a -f $(BASE_SPEF)/FF.spef
 	mkdir -p $(LW_LOGS) $(LW_REPORTS)
 	ECO_IN=$(SPARE_RESULTS)/$(SPARE_ECO) ECO_DB=6_final.odb ECO_OUT=$(LW_RESULTS) \
-	  ECO_SPEF_SLOW=$(BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(BASE_SPEF)/FF.spef \
-	  KMC_SDC_FILE="$(CURDIR)/constraints/kmc_func.sdc $(CURDIR)/constraints/kmc_flow.sdc" \
-	  FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(SPARE_CORES) $(LW_SCRIPT) \
 	  2>&1 | tee $(LW_LOGS)/6_launch_wait.log
+	cp $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.sdc $(LW_RESULTS)/6_1_fill.sdc
 	cp $(SPARE_REPORTS)/$(SPARE_BASE)/scan_chains.txt $(LW_REPORTS)/scan_chains.txt
 	+$(LW_MAKE) flow-do-6_report flow-do-gds
 

@@ -2,7 +2,11 @@
 # launch_wait.tcl : launch wait flag from spare cells, metal only
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. flow eco_load.tcl]
+# The change is made without timing, so only the database is read. The
+# constraints of the base stand unchanged beside the result.
+set out $::env(ECO_OUT)
+read_db $::env(ECO_IN)/$::env(ECO_DB)
+set_cmd_units -time ps -capacitance fF -resistance kohm -distance um
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -68,8 +72,9 @@ proc lw_high_wire { net } {
   if { $wire == "NULL" } {
     return 0
   }
+  set layers [lw_wire_layers $wire]
   foreach layer $frozen_layers {
-    if { [lsearch -exact [lw_wire_layers $wire] $layer] >= 0 } {
+    if { [lsearch -exact $layers $layer] >= 0 } {
       return 1
     }
   }
@@ -80,10 +85,11 @@ proc lw_wire_layers { wire } {
   set layers {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while { [set op [$decoder next]] != "END_DECODE" } {
-    if { $op in {VIA TECH_VIA} } {
-      set via [expr {$op eq "VIA" ? [[$decoder getVia] getName] : [[$decoder getTechVia] getName]}]
-      lappend layers [lindex [split $via _] 0]
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op == $odb::dbWireDecoder_VIA } {
+      lappend layers [[[$decoder getVia] getTopLayer] getName]
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
     }
     lappend layers [[$decoder getLayer] getName]
   }
@@ -99,6 +105,7 @@ proc lw_nearest_copy { net point } {
   set queue [list $net]
   while { [llength $queue] > 0 } {
     set queue [lassign $queue current]
+    set high [lw_high_wire $current]
     foreach iterm [$current getITerms] {
       if { [$iterm isOutputSignal] } {
         continue
@@ -107,7 +114,7 @@ proc lw_nearest_copy { net point } {
       if { [string match BUF* [[$inst getMaster] getName]] } {
         lappend queue [lw_net $inst Y]
       }
-      if { [lw_high_wire $current] } {
+      if { $high } {
         continue
       }
       lassign [lw_center $inst] x y
@@ -358,9 +365,24 @@ proc lw_markers { report } {
   return $markers
 }
 
+# The detailed router follows its layer range, not the guides, so the
+# range is cut to M2 to M5 for it. It stops on any guide above its top
+# layer (DRT-0155), so the guides of every net that is not routed again
+# are dropped first.
+proc lw_drop_guides { } {
+  global touched
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![dict exists $touched [$net getName]] } {
+      $net clearGuides
+    }
+  }
+}
+
 set report $out/6_eco_drc.rpt
 for {set round 1} {1} {incr round} {
   file delete $report
+  lw_drop_guides
+  set_routing_layers -signal M2-M5
   detailed_route -output_drc $report -verbose 1
   set markers [lw_markers $report]
   puts "ECO: route $round left [llength $markers] markers"
@@ -424,4 +446,3 @@ foreach name [lsort [dict keys $touched]] {
 close $file
 
 write_db $out/6_1_fill.odb
-write_sdc -no_timestamp $out/6_1_fill.sdc
