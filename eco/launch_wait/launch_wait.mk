@@ -76,7 +76,7 @@ $(LW_RESULTS)/6_final.gds: $(LW_RESULTS)/1_2_yosys.v $(LW_SCRIPT) | $(SPARE_RESU
 	ECO_IN=$(SPARE_RESULTS)/$(SPARE_ECO) ECO_DB=6_final.odb ECO_OUT=$(LW_RESULTS) \
 	  openroad -exit -no_splash -threads $(SPARE_CORES) $(LW_SCRIPT) \
 	  2>&1 | tee $(LW_LOGS)/6_launch_wait.log
-	cp $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.sdc $(LW_RESULTS)/6_1_fill.sdc
+	cp $(SPARE_RESULTS)/$(SPARE_ECO)/6_1_fill.sdc $(LW_RESULTS)/6_1_fill.sdc
 	cp $(SPARE_REPORTS)/$(SPARE_BASE)/scan_chains.txt $(LW_REPORTS)/scan_chains.txt
 	+$(LW_MAKE) flow-do-6_report flow-do-gds
 
