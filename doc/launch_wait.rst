@@ -51,9 +51,9 @@ from the nearest cluster that still has a free one of its kind, a spare
 being free while every input is on its cluster's tie net. The flop must be
 clocked from ``clk`` through the tree's buffers alone, and its ``QN`` net
 must have no wire from V5 up. The spares that the script connected on the
-base of run lw_1 are listed below with their distance from the logic they
-serve (the ready register for the command side, ``copy_data[19]`` for the
-ring side).
+base of run spare_1 in run lw_3 are listed below with their distance from
+the logic they serve (the ready register for the command side,
+``copy_data[19]`` for the ring side).
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +75,10 @@ ring side).
      - NOR3x1
      - Code bits 3:1 all zero
      - 9.6
+   * - ``spare_9_buf_0``
+     - BUFx4
+     - ``cmd_in_data[60]`` from its port
+     - 8.2
    * - ``spare_9_nand2_2``
      - NAND2x1
      - Code 1 (LAUNCH), inverted
@@ -137,7 +141,14 @@ ports, ``cmd_in_ready`` and ``copy_next`` at the QN of their registers,
 ``reset_command``, and ``copy_start`` at the D input of
 ``u_ring/copy_latched``. A signal that reaches its loads through a buffer
 tree is tapped from the copy whose net has a load nearest to the spare and
-no wire on the frozen layers. The script stops if every copy has one.
+no wire on the frozen layers. The script stops if every copy of a
+register's output has one. A port is never tapped on its own net, which
+must reach only buffers. ``cmd_in_data[60]`` has one port buffer, whose
+output net runs on M6, so it is tapped through the cluster's spare
+``BUFx4`` on the port's own net, which has no wire above M5. Run lw_2
+tapped that net with the NAND2 directly, and sign-off failed it::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: cmd_in_data[60]
 
 4. Routing
 ==========

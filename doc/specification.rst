@@ -1157,3 +1157,11 @@ moved by two sites, or with an input moved off its tie (listing), a
 cluster removed that is the only one in reach of some register, and the
 ``clk`` flops taken out of the clusters that hold ``ring_clk`` flops
 (reach).
+
+13.4 Proof by a metal-only change
+---------------------------------
+
+Release 1.3.1 adds the launch wait flag to the base from its spares alone
+(KMC Launch Wait ECO). It takes 15 gates and one flop from four clusters
+within 17.1 um of the logic they serve, on both sides of the block's
+command and ring units, and routes them on M2 to M5.

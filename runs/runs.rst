@@ -454,6 +454,56 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,925 (grade)
      - 2026-12-23, f0b119d
+   * - spare_place_1 to spare_place_5
+     - spare-cell base through placement, five times until the spare
+       stage and its check passed (23 clusters, 604 cells)
+     - +73.1 (placed, ideal clocks)
+     - 0
+     - not recorded
+     - not routed
+     - not routed
+     - 5,396 (spares included)
+     - 2026-12-24, d37f348 to badce77
+   * - spare_1
+     - base through the repair round; full sign-off PASS, own clock
+       latency check missed (clk +10.3 ps, ring_clk +12.3 ps at SS)
+     - +20.7
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,977
+     - 2026-12-24, badce77 and the final report's supply join
+   * - spare_t2
+     - base's tree and global route again with the trim aimed at 323 ps,
+       to judge the flops' mean
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+     - 2026-12-24, cb32a5c
+   * - lw_1, lw_2
+     - launch wait ECO on spare_1: three nets on M6 (lw_1), then a port
+       tapped without a buffer (lw_2)
+     - not timed (lw_1)
+     - not timed
+     - not timed
+     - not run
+     - 0 router markers
+     - 5,977
+     - 2026-12-24, cb32a5c
+   * - lw_3
+     - launch wait ECO on spare_1 with spares only, routed on M2 to M5;
+       full sign-off
+     - +17.5
+     - 0
+     - +1.6 (FF)
+     - not run
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,977
+     - 2026-12-24, this head
 
 2. Records
 ==========
@@ -556,3 +606,12 @@ Each run that decided something has a record of its own, listed below.
      - Release 1.2.1: all three configurations signed off from one clean
        checkout, the grade with coverage 100% and 28 of 30 and 20 of 20
        mutants; netlists and figures as in clean_16
+   * - ``spare.rst``
+     - The spare-cell base: the spare stage's five placements, the routed
+       base signed off, and its clock latency over release 1.1's window,
+       with a trim target tried at global route (runs spare_place_1 to 5,
+       spare_1, spare_t2)
+   * - ``launch_wait.rst``
+     - The launch wait ECO made from spares on M2 to M5: the detailed
+       router is held to M5 by its own layer range, and a port is tapped
+       through a spare buffer (runs lw_1 to lw_3)

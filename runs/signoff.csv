@@ -29,6 +29,21 @@ kmc_command_error,setup_slack_ns,0.025677
 kmc_command_error,synth_cells,39346
 kmc_command_error,timed_endpoints,29390
 kmc_command_error,wire_length_um,707706
+kmc_launch_wait,bench_broadcasts_per_cycle,1
+kmc_launch_wait,broadcast_rate_mhz,850.34
+kmc_launch_wait,cell_area_um2,5977.48
+kmc_launch_wait,core_area_um2,69149.8
+kmc_launch_wait,die_area_um2,69741.4
+kmc_launch_wait,excepted_endpoints,812
+kmc_launch_wait,exceptions,6
+kmc_launch_wait,hold_slack_ns,0.001581
+kmc_launch_wait,max_delays_ns,11.176
+kmc_launch_wait,period_ns,1.176
+kmc_launch_wait,power_mw,61.1702
+kmc_launch_wait,setup_slack_ns,0.017516
+kmc_launch_wait,synth_cells,39787
+kmc_launch_wait,timed_endpoints,29496
+kmc_launch_wait,wire_length_um,715639
 kmc_spare,bench_broadcasts_per_cycle,1
 kmc_spare,broadcast_rate_mhz,850.34
 kmc_spare,cell_area_um2,5977.48

@@ -131,38 +131,25 @@ proc lw_nearest_copy { net point } {
   return $best
 }
 
+# A port's own net may reach no logic but its port buffer. Where every
+# copy behind that buffer has a wire from V5 up, the port is tapped
+# through a spare buffer instead, which keeps a buffer between the port
+# and the logic.
 proc lw_port_net { port point } {
   set bterm [[ord::get_db_block] findBTerm $port]
   if { $bterm == "NULL" } {
     error "ECO: no port $port"
   }
-  return [lw_nearest_copy [$bterm getNet] $point]
-}
-
-set ready_flop   [dict get $found ready]
-set copy_flop    [dict get $found copy19]
-set command_point [lw_center $ready_flop]
-set ring_point    [lw_center $copy_flop]
-
-set valid_net     [lw_port_net cmd_in_valid $command_point]
-set code_net(0)   [lw_port_net {cmd_in_data[60]} $command_point]
-set code_net(1)   [lw_port_net {cmd_in_data[61]} $command_point]
-set code_net(2)   [lw_port_net {cmd_in_data[62]} $command_point]
-set code_net(3)   [lw_port_net {cmd_in_data[63]} $command_point]
-set ready_n_net   [lw_nearest_copy [lw_net $ready_flop QN] $command_point]
-set running_n_net [lw_nearest_copy [lw_net [dict get $found running] QN] $command_point]
-set reset_net     [lw_nearest_copy [$block findNet reset_command] $command_point]
-set start_net     [lw_nearest_copy [lw_net [dict get $found latched] D] $ring_point]
-set next_n_net(0) [lw_nearest_copy [lw_net [dict get $found next0] QN] $ring_point]
-set next_n_net(1) [lw_nearest_copy [lw_net [dict get $found next1] QN] $ring_point]
-set next_n_net(2) [lw_nearest_copy [lw_net [dict get $found next2] QN] $ring_point]
-set copy_d_net    [lw_net $copy_flop D]
-if { [lw_high_wire $copy_d_net] } {
-  error "ECO: the D net of [$copy_flop getName] has a wire on the frozen layers"
-}
-
-foreach name {valid_net ready_n_net running_n_net reset_net start_net copy_d_net} {
-  puts [format "ECO: %-14s %s" $name [[set $name] getName]]
+  set root [$bterm getNet]
+  set copy [lw_nearest_copy $root $point]
+  if { $copy != $root } {
+    return $copy
+  }
+  set buffer [lw_take buf $point]
+  set net [lw_new_net u_command/launch_wait_[string map {\[ _ \] {}} $port]]
+  lw_connect $buffer [list A $root Y $net]
+  puts "ECO: $port tapped through [$buffer getName], every copy behind its port buffer has a wire on the frozen layers"
+  return $net
 }
 
 # ----------------------------------------------------------------------------
@@ -237,24 +224,6 @@ proc lw_clock_port { inst } {
   return ""
 }
 
-# Command side
-set ready_inv   [lw_take inv    $command_point]
-set taken_nand  [lw_take nand2  $command_point]
-set upper_nor   [lw_take nor3   $command_point]
-set code_nand   [lw_take nand2  $command_point]
-set launch_nor  [lw_take nor2   $command_point]
-set launch_inv  [lw_take inv    $command_point]
-set flag_next   [lw_take aoi221 $command_point]
-set flag_flop   [lw_take flop   $command_point clk]
-
-# Ring side, at the held copy of status bit 19
-set flag_inv    [lw_take inv    $ring_point]
-set next_nand   [lw_take nand2  $ring_point]
-set select_xor  [lw_take xor2   $ring_point]
-set copy_nand   [lw_take nand3  $ring_point]
-set old_inv     [lw_take inv    $ring_point]
-set bit19_nand  [lw_take nand2  $ring_point]
-
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
@@ -286,6 +255,50 @@ proc lw_connect { inst pins } {
     dict set touched [$net getName] $net
   }
 }
+
+set ready_flop   [dict get $found ready]
+set copy_flop    [dict get $found copy19]
+set command_point [lw_center $ready_flop]
+set ring_point    [lw_center $copy_flop]
+
+set valid_net     [lw_port_net cmd_in_valid $command_point]
+set code_net(0)   [lw_port_net {cmd_in_data[60]} $command_point]
+set code_net(1)   [lw_port_net {cmd_in_data[61]} $command_point]
+set code_net(2)   [lw_port_net {cmd_in_data[62]} $command_point]
+set code_net(3)   [lw_port_net {cmd_in_data[63]} $command_point]
+set ready_n_net   [lw_nearest_copy [lw_net $ready_flop QN] $command_point]
+set running_n_net [lw_nearest_copy [lw_net [dict get $found running] QN] $command_point]
+set reset_net     [lw_nearest_copy [$block findNet reset_command] $command_point]
+set start_net     [lw_nearest_copy [lw_net [dict get $found latched] D] $ring_point]
+set next_n_net(0) [lw_nearest_copy [lw_net [dict get $found next0] QN] $ring_point]
+set next_n_net(1) [lw_nearest_copy [lw_net [dict get $found next1] QN] $ring_point]
+set next_n_net(2) [lw_nearest_copy [lw_net [dict get $found next2] QN] $ring_point]
+set copy_d_net    [lw_net $copy_flop D]
+if { [lw_high_wire $copy_d_net] } {
+  error "ECO: the D net of [$copy_flop getName] has a wire on the frozen layers"
+}
+
+foreach name {valid_net ready_n_net running_n_net reset_net start_net copy_d_net} {
+  puts [format "ECO: %-14s %s" $name [[set $name] getName]]
+}
+
+# Command side
+set ready_inv   [lw_take inv    $command_point]
+set taken_nand  [lw_take nand2  $command_point]
+set upper_nor   [lw_take nor3   $command_point]
+set code_nand   [lw_take nand2  $command_point]
+set launch_nor  [lw_take nor2   $command_point]
+set launch_inv  [lw_take inv    $command_point]
+set flag_next   [lw_take aoi221 $command_point]
+set flag_flop   [lw_take flop   $command_point clk]
+
+# Ring side, at the held copy of status bit 19
+set flag_inv    [lw_take inv    $ring_point]
+set next_nand   [lw_take nand2  $ring_point]
+set select_xor  [lw_take xor2   $ring_point]
+set copy_nand   [lw_take nand3  $ring_point]
+set old_inv     [lw_take inv    $ring_point]
+set bit19_nand  [lw_take nand2  $ring_point]
 
 set ready_net     [lw_new_net u_command/launch_wait_ready]
 set taken_n_net   [lw_new_net u_command/launch_wait_taken_n]

@@ -8,12 +8,14 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 with an L-shaped outline, instanced eight times on the
 die.
 
-![Routed layout of the speed_950 grade](runs/clean_16.png)
+![Routed layout of the launch wait ECO on the spare-cell base](runs/lw_3.png)
 
-The routed layout of the 950 MHz grade (run `clean_16`, signal layers M2
-to M7 of its final GDS) is shown above. The SRAM banks stand in the two
-arms and the corner square, and the notch (top right), which holds the
-stream buffer block, is empty.
+The routed layout of the launch wait ECO on the spare-cell base (run
+`lw_3`, signal layers M2 to M7 of its final GDS) is shown above, with the
+23 spare clusters outlined in cyan, the spares that the ECO connected in
+red and the extent of each net it routed again in white. The SRAM banks
+stand in the two arms and the corner square, and the notch (top right),
+which holds the stream buffer block, is empty.
 
 ## Releases
 
@@ -26,6 +28,8 @@ built and judged it. The releases are listed below.
 | 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
+| 1.3 candidate, base `spare` | this head | 1.1's, built anew with 23 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS; own clock latency check misses (Status); not released | `spare_1` |
+| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | see Targets; not released | `lw_3` |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
@@ -41,38 +45,52 @@ unchanged. Run `clean_17` signed off all three configurations from one
 clean checkout with every own check passing, and the three release bars
 (`signoff run ... --release`) passed on the same clone.
 
+Release 1.3 is the base for the next mask set: release 1.1's function
+implemented again from synthesis with spare cells placed among the logic
+(KMC Specification, section 13). Release 1.3.1 proves the spare plan by a
+change of metal alone on the base's routed database (KMC Launch Wait ECO).
+Neither is released. Their figures come from runs `spare_1` and `lw_3`,
+built in one work folder from this head's scripts, not from one clean
+checkout, and the base misses its clock latency window (Status).
+
 ## Targets
 
-The targets of the requirements are listed below for release 1.1 and the
-grade. Release 1.1's figures are from run `command_error_3`, which
-`clean_14` repeated, and the grade's from run `clean_16`, which
-`clean_17` repeated to the recorded digits.
+The targets of the requirements are listed below for release 1.1, the
+grade, the spare-cell base and its ECO. Release 1.1's figures are from run
+`command_error_3`, which `clean_14` repeated, the grade's from run
+`clean_16`, which `clean_17` repeated to the recorded digits, the base's
+from run `spare_1` and the ECO's from run `lw_3`. The base and the ECO were
+built and judged in one work folder from this head's scripts, not from a
+clean checkout.
 
-| Target | Limit | Release 1.1 | Grade `speed_950` |
-|---|---|---|---|
-| `clk` period | 1.176 ns; grade 1.052 ns | 1.176 ns | 1.052 ns |
-| Throughput | 1 broadcast per cycle | 1.000, 850 M/s (bench) | 1.000, 950.6 M/s (bench at 1.052 ns) |
-| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | 6 cycles (same RTL) |
-| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF |
-| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF |
-| Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass |
-| DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same |
-| Static IR drop | at most 3% per rail | 1.56% | 1.56% |
-| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) |
-| Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) |
-| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 |
-| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF |
-| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 |
-| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) |
-| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) |
-| Hold buffers | under 10% of cell area | 4.79% | 5.07% |
-| SLVT share | at most 32% of cells | 17.0% | 18.6% |
-| Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles |
-| Four-state run, outputs after reset | none unknown | pass | pass |
-| Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 |
-| Gate simulation | every run on both netlists | pass | pass (run `clean_17`) |
+| Target | Limit | Release 1.1 | Grade `speed_950` | Base `spare` (1.3) | ECO `launch_wait` (1.3.1) |
+|---|---|---|---|---|---|
+| `clk` period | 1.176 ns; grade 1.052 ns | 1.176 ns | 1.052 ns | 1.176 ns | 1.176 ns |
+| Throughput | 1 broadcast per cycle | 1.000, 850 M/s (bench) | 1.000, 950.6 M/s (bench at 1.052 ns) | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
+| Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | 6 cycles (same RTL) | 6 cycles (same RTL) | 6 cycles (same RTL) |
+| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +20.7 ps SS, +167.2 TT, +234.3 FF | +17.5 ps SS, +163.8 TT, +234.4 FF |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +5.7 ps SS, +5.8 TT, +1.5 FF | +5.7 ps SS, +5.8 TT, +1.6 FF |
+| Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass | pass | pass |
+| DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same | the same | the same |
+| Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | 1.56% |
+| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.17 mW at 850 MHz (estimate) | 61.17 mW at 850 MHz (estimate) |
+| Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) | equal (pin-check, frozen check against 1.1's database) | equal to the base's (frozen check) |
+| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,877, spares included | 46,877, equal to the base's |
+| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 341.4 SS, 250.9 TT, 204.9 FF | 341.4 SS, 251.0 TT, 204.9 FF (the base's tree) |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 53.3 SS, 33.0 TT, 30.2 FF | 53.3 SS, 33.0 TT, 30.2 FF |
+| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 29.2, 21.0, 3.1 | the base's tree (frozen) |
+| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 320.4 / 236.1 / 188.2 (**+10.3**, +8.1, +7.2), missed at SS | 320.5 / 236.2 / 188.3 (**+10.4**, +8.2, +7.3), missed at SS |
+| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 145.3 / 110.8 / 91.3 (**+12.3**, **+10.9**, +10.0), missed at SS and TT | 145.4 / 110.9 / 91.4 (**+12.4**, **+11.0**, **+10.1**), missed |
+| Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.99% | the base's (no cell added) |
+| SLVT share | at most 32% of cells | 17.0% | 18.6% | 17.1% | the base's |
+| Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles | 9 chains (709 and 710 flops, 259 on ring_clk), 806 cycles | the base's chains, 806 cycles |
+| Four-state run, outputs after reset | none unknown | pass | pass | pass (RTL, no spares in it) | pass (RTL) |
+| Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) | pass | pass |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 | pass (release 1.1's bench); 100%, 100%; 28 of 30, 20 of 20 | pass, 13 runs; 100%, 100%; 28 of 30, 20 of 20 |
+| Gate simulation | every run on both netlists | pass | pass (run `clean_17`) | pass | pass (18 of 18) |
+| Equivalence with the synthesized netlist | proved | pass | pass | pass | **FAIL**: the status queue's registers pair wrongly by name; `rtl` check against the RTL passes |
+| Spare cells | at most 2% of cell area; every register within reach of a cluster of its clock | - | - | 23 clusters, 604 cells, 1.28%; farthest register 34.8 um (clk, reach 40), 95.5 um (ring_clk, reach 100) | 15 gates and 1 flop of clusters 0, 1, 9 and 17 used, within 17.1 um |
+| Layers changed | ECO: none from V5 up, no front-end layer | - | - | new mask set | wiring up to M5 and V1 to V4; nothing from V5 up, no cell (frozen check) |
 
 Figures on a path through an SRAM rest on its typical-only view, so
 timing and power there are estimates. The clock figures are from the
@@ -83,23 +101,55 @@ of the three configurations.
 
 ## Status
 
-Closed for release 1.2.1: the ring probe's stretch and its check of the
-actual byte-5 edge, the period sweep of every run at 14 periods from 1.000
-to 1.300 ns and its fault case (10 of them fail without the stretch,
-`runs/clean_17_sweep.rst`), the grade's fault in its sign-off
-configuration, the fuzz-free dry run of release 1.1's patch, the review
-(KMC Design Review, section 5), and `make signoff` of all three
-configurations from one clean checkout (run `clean_17`). `signoff/pending`
-is empty.
+The figures in this file come from the runs named with them. Releases
+1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`. The
+spare-cell base and its ECO were built at this head from its scripts
+(runs `spare_1` and `lw_3`).
 
-Open: the grade's latency window at SS has 5.5 ps left of 10, its SRAM
-lead stands at 30.0 of 35 ps and its late flop spread at 27.1 of 30 ps.
-Hold at FF is +5.2 ps inside the grade and was not timed flat at a top
-level (KMC Integration Notes, section 3). Release 1.0's database rebuilds
-in content but not always in bytes from global route on. Release 1.1 is
-an ECO on all layers with no spare cells, so it needs a full mask set.
-The findings 31 and 32 of release 1.1 (two LAUNCHes within one refresh
-bound) stand as the change defines them.
+Closed for the spare-cell base (release 1.3 candidate): its own copy and
+configuration, the spare stage and its checks (23 clusters, 604 cells,
+1.28% of cell area, every register in reach, all 604 spares unchanged at
+every saved stage, six fault cases failing as they must), the routed base
+with SIGNOFF PASS of `kmc_spare` (29 groups), every own check but the
+clock latency, the review (KMC Design Review, section 6), and CI with the
+base through placement and the ECO's bench, coverage, mutants, copy and
+patch checks (a clean clone passed `.ci/run` in 1,520 s while a layout run
+and a sign-off shared the machine).
+
+Closed for the launch wait ECO (release 1.3.1 candidate): the RTL, model
+and bench patch (bench 13 of 13, coverage 100%, mutants 28 of 30 and 20
+of 20, the fault without bit 19 caught), and the change made from spares
+alone on M2 to M5 with the frozen check clean on every cell, the fill, the
+clock tree and every layer from V5 up.
+
+Open, in `signoff/pending`:
+
+- The base's clock latency: the `clk` flops' mean stands 10.3 ps after
+  release 1.1's at SS and the `ring_clk` mean 12.3 and 10.9 ps after it at
+  SS and TT, against a window of 10 ps. One attempt was made. A trim
+  target of 323 ps took one root level out at global route (run
+  `spare_t2`) and was not carried through the chain, and the `ring_clk`
+  tree has no trim (`runs/spare.rst`, section 3).
+- The ECO's equivalence with its synthesized netlist fails on the status
+  queue, whose 128 registers that synthesis names in two rows of 64 bits
+  and the base's netlist in four rows of 32. Sign-off's `rtl` check proves
+  the final netlist against the RTL, but the ECO is not signed off.
+- The base's hold at FF is +1.5 ps (ECO +1.6 ps), under the 4 to 6 ps that
+  flat timing at a top can take (KMC Integration Notes, section 7).
+- Neither the base nor the ECO was built by `make signoff` from a clean
+  checkout, and no release bar was run on them. `make signoff` now builds
+  and judges all five configurations, the base's chain after the grade's.
+
+Open from earlier releases: the grade's latency window at SS has 5.5 ps
+left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
+at 27.1 of 30 ps. Hold at FF is +5.2 ps inside the grade and was not timed
+flat at a top level (KMC Integration Notes, section 3). Release 1.0's
+database rebuilds in content but not always in bytes from global route on
+(its rebuild in this session differed in bytes from the reference and was
+not compared in content). Release 1.1 is an ECO on all layers with no
+spare cells, so it needs a full mask set. The findings 31 and 32 of
+release 1.1 (two LAUNCHes within one refresh bound) stand as the change
+defines them.
 
 ### RTL freeze
 
