@@ -519,3 +519,14 @@ leaves less than the 4 to 6 ps that flat timing at a top can take (section
 placement with the spare flops in them: chains 0 and 4 hold 709 flops,
 chains 1 to 3 and 5 to 7 hold 710 and chain 8 holds 259 on ``ring_clk``,
 so a shift takes 806 cycles.
+
+Release 1.3.1 changes only the wiring up to M5 and the vias V1 to V4 of
+the base: a die built for release 1.3 keeps every front-end mask and every
+mask from V5 up, and takes new masks for M1 to M5 and V1 to V4. Its
+outline, pins, LEF abstract, chains, chain table and shift length are the
+base's, and its clock tree is the base's cell for cell. Its netlist,
+timing views and SPEF are its own (``make launch_wait-checks`` in
+``build/launch_wait/views``). The ECO took the spares listed in the KMC
+Launch Wait ECO, section 3, so clusters ``spare_0``, ``spare_1``,
+``spare_9`` and ``spare_17`` are partly used and a later fix takes its
+cells from the rest.
