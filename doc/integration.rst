@@ -521,8 +521,8 @@ chains 1 to 3 and 5 to 7 hold 710 and chain 8 holds 259 on ``ring_clk``,
 so a shift takes 806 cycles.
 
 Release 1.3.1 changes only the wiring up to M5 and the vias V1 to V4 of
-the base: a die built for release 1.3 keeps every front-end mask and every
-mask from V5 up, and takes new masks for M1 to M5 and V1 to V4. Its
+the base: a die built for release 1.3 keeps every front-end mask, M1 and every
+mask from V5 up, and takes new masks for M2 to M5 and V1 to V4. Its
 outline, pins, LEF abstract, chains, chain table and shift length are the
 base's, and its clock tree is the base's cell for cell. Its netlist,
 timing views and SPEF are its own (``make launch_wait-checks`` in

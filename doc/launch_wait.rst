@@ -188,6 +188,6 @@ the base's final database. The frozen items are listed below.
      - As the base
 
 The goals bound ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` at 0. The masks that can change are the wiring layers up
-to M5 and the vias V1 to V4. Every layer from V5 up and every layer of the
-cells, fill included, is the base's.
+``cells_moved`` at 0. The masks that can change are M2 to M5 and the vias
+V1 to V4, since the router draws no M1. Every layer from V5 up and every
+layer of the cells, fill included, is the base's.

@@ -90,7 +90,7 @@ clean checkout.
 | Gate simulation | every run on both netlists | pass | pass (run `clean_17`) | pass | pass (18 of 18) |
 | Equivalence with the synthesized netlist | proved | pass | pass | pass | **FAIL**: the status queue's registers pair wrongly by name; `rtl` check against the RTL passes |
 | Spare cells | at most 2% of cell area; every register within reach of a cluster of its clock | - | - | 23 clusters, 604 cells, 1.28%; farthest register 34.8 um (clk, reach 40), 95.5 um (ring_clk, reach 100) | 15 gates and 1 flop of clusters 0, 1, 9 and 17 used, within 17.1 um |
-| Layers changed | ECO: none from V5 up, no front-end layer | - | - | new mask set | wiring up to M5 and V1 to V4; nothing from V5 up, no cell (frozen check) |
+| Layers changed | ECO: none from V5 up, no front-end layer | - | - | new mask set | M2 to M5 and V1 to V4; nothing from V5 up, no cell (frozen check) |
 
 Figures on a path through an SRAM rest on its typical-only view, so
 timing and power there are estimates. The clock figures are from the
