@@ -141,3 +141,13 @@ flops' mean stands 12.3 ps later at SS, and run spare_t2 left it as it
 was (159.8 ps at global route). The cause was not found in this run, and
 the base's chain was not repeated with the new ``clk`` target, so the
 latency stays open (``signoff/pending``).
+
+4. CI
+=====
+
+``make ci`` now takes three flows through placement side by side (release
+1.0, the grade and the base) and the launch wait ECO's bench, coverage and
+mutants. ``.ci/run`` on a clean clone of commit ``f360ebd`` with an empty
+HOME passed in 1,109 s with the machine otherwise idle, against the aim of
+1,200 s. An earlier clone passed in 1,520 s while a layout run and a
+sign-off ran beside it.

@@ -113,7 +113,8 @@ every saved stage, six fault cases failing as they must), the routed base
 with SIGNOFF PASS of `kmc_spare` (29 groups), every own check but the
 clock latency, the review (KMC Design Review, section 6), and CI with the
 base through placement and the ECO's bench, coverage, mutants, copy and
-patch checks (a clean clone passed `.ci/run` in 1,520 s while a layout run
+patch checks (a clean clone of commit `f360ebd` passed `.ci/run` with an
+empty HOME in 1,109 s, and an earlier one in 1,520 s while a layout run
 and a sign-off shared the machine).
 
 Closed for the launch wait ECO (release 1.3.1 candidate): the RTL, model
