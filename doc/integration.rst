@@ -172,11 +172,15 @@ section 9).
    * - m+2
      - ``cmd_in_ready`` rises. The first command is transferred at m+3.
 
-One edge of ``rst`` is a complete reset. After power-up the valid and
-ready outputs are defined from the first edge of ``rst`` and every output
+One edge of ``rst`` is a complete reset. After power-up the valid and ready
+outputs are defined from the first edge of ``rst`` and every ``clk`` output
 from the third. After scan shift, ``rst`` must be held for at least three
-``clk`` edges after ``scan_en`` falls. Scan has nine chains: chains 0 to 7
-on ``clk`` and chain 8 on ``ring_clk``. In shift mode ``scan_en`` is 1 and
+``clk`` edges after ``scan_en`` falls. After power-up and after scan shift,
+``ring_rst`` must also be held high for at least one ``ring_clk`` edge
+before the ring is used, and ``ring_out_valid`` is defined from that edge.
+Reads of 0x80 to 0x84 return defined values from one refresh bound (KMC
+Interface, section 7.4) after both resets. Scan has nine chains: chains 0 to
+7 on ``clk`` and chain 8 on ``ring_clk``. In shift mode ``scan_en`` is 1 and
 both clocks run at 100 MHz.
 
 5. Power

@@ -123,13 +123,14 @@ Both broadcast copies carry the same value in every cycle.
 A command is accepted in a cycle in which ``cmd_in_valid`` and
 ``cmd_in_ready`` are both high. ``cmd_in_ready`` is a register output.
 Accepted commands enter a two-entry input buffer and execute in order, one
-at a time. ``cmd_in_ready`` is low while the buffer is full, from the first
-edge at which ``rst`` is sampled high, and in the first two cycles after
-``rst`` falls. Because ``rst`` is synchronous and the ready is a register, a
-command transferred at the edge at which ``rst`` is first sampled is lost,
-so the stream controller sends none in that cycle. The first command after a
-reset can be transferred at the third edge after the last edge at which
-``rst`` is sampled high (edge m+3, section 9).
+at a time. A command with an unassigned code is discarded at the port and
+takes no buffer entry. ``cmd_in_ready`` is low while the buffer is full,
+from the first edge at which ``rst`` is sampled high, and in the first two
+cycles after ``rst`` falls. Because ``rst`` is synchronous and the ready is
+a register, a command transferred at the edge at which ``rst`` is first
+sampled is lost, so the stream controller sends none in that cycle. The
+first command after a reset can be transferred at the third edge after the
+last edge at which ``rst`` is sampled high (edge m+3, section 9).
 
 3.2 Command encoding
 --------------------
@@ -176,7 +177,8 @@ below. Bits not named are ignored.
 
 The write pointer advances from half 0 to half 1 of the same word, and from
 half 1 to half 0 of the next word, wrapping from 2047 to 0. A UCODE_DATA
-command waits while the previous half is still waiting to be written.
+command waits while the previous half is still waiting to be written. A core
+reset sets the write pointer to word 0, half 0, and the data count to 0.
 
 The register file has 80 entries (KMC Specification, section 6). A
 register index of 80 or more reads as 0, and a write to it is lost.
@@ -203,13 +205,14 @@ while it is not empty. The records are listed below.
      - READ data
      - 31:0 register value, the record right after its header
 
-A HALT record is queued in the cycle after the HALT word issues. A HALT word
-is held at issue while the queue is full. The two records of a read are
-queued in consecutive cycles, or with a gap of one cycle when a HALT record
-is queued between them. Records leave in the order in which they were
-queued. A READ header taken at the edge at which ``rst`` is first sampled
-is not followed by its data record. ``cmd_out_data`` is defined only while
-``cmd_out_valid`` is high.
+The HALT record of a word issued in cycle t is queued at edge t+2, the edge
+that loads the HALT into the broadcast registers. A HALT word is held at
+issue while the queue is full. The two records of a read are queued in
+consecutive cycles, or with a gap of one cycle when a HALT record is queued
+between them. Records leave in the order in which they were queued. A READ
+header taken at the edge at which ``rst`` is first sampled is not followed
+by its data record. ``cmd_out_data`` is defined only while ``cmd_out_valid``
+is high.
 
 4. Instruction broadcast
 ========================
@@ -243,7 +246,9 @@ Each slot can name one stream access: bit 35 enables it, bit 34 gives the
 direction (0 reads an input buffer, 1 writes an output buffer) and bits
 33:31 name the buffer. A word is held at issue until ``stream_ready[i]`` is
 high for every buffer i that one of its unmasked slots reads, and
-``stream_space[i]`` is high for every buffer that one writes.
+``stream_space[i]`` is high for every buffer that one writes. A word makes
+at most one access to each buffer in each direction, however many of its
+slots name it.
 
 The status is registered beside the pins. An access issued in cycle t is
 broadcast in cycle t+2, and a buffer that updates its status in the cycle
@@ -276,12 +281,12 @@ that register, so the target word reaches the broadcast pins six cycles
 after the result was at the condition pins. A result that finds the queue
 full, with no branch taking an entry in that cycle, is discarded and sets
 the condition overflow flag, which the HALT record and the status word
-report. A kernel must have at most four results waiting. LAUNCH empties the
-queue and clears the flag. Results that arrive while no kernel runs are
-queued like any other, except that a result at the pins while a LAUNCH
-executes may be kept or discarded. The stream controller therefore sends
-no result between the last branch of one kernel and the first broadcast of
-the next.
+report. A kernel must have at most four results waiting. The first word of a
+kernel must not be BANY or BALL. LAUNCH empties the queue and clears the
+flag. Results that arrive while no kernel runs are queued like any other,
+except that a result at the pins while a LAUNCH executes may be kept or
+discarded. The stream controller therefore sends no result between the last
+branch of one kernel and the first broadcast of the next.
 
 A result at the pins at edges k to m+2 of a core reset (section 9) does not
 survive it. One at edge k or k+1 may still be taken by a branch of the
@@ -329,8 +334,10 @@ packets may have gaps between them. The packet format is listed below.
 Every byte leaves on ``ring_out`` one ``ring_clk`` cycle after it arrives.
 A request whose hop count is not zero leaves with the count less one. A
 response leaves unchanged. A request with a hop count of zero is for this
-node, which turns it into a response in place: bit 7 set, hop count 0, the
-same address, and as data the value read, or for a write the data written.
+node, which turns it into a response in place. In byte 0 of the response,
+bit 7 is set, the hop count is 0, bits 6 and 2:1 are unchanged and bit 0 is
+set only for a refused write. The address is unchanged, and the data is the
+value read, or for a write the data written.
 
 7.3 Register map
 ----------------
@@ -364,6 +371,10 @@ The ring addresses are listed below.
    * - other
      - read
      - 0
+
+The counters are cleared at the edge at which the running flag (bit 16 of
+the status word) rises, and 0x81 counts the cycles in which the running
+flag is high.
 
 The fields of the status word are listed below. The other bits read 0.
 Writes to read-only addresses are answered and ignored.
@@ -458,7 +469,9 @@ request rises. The handshake takes about ten ring cycles. A request for
 this node whose write arrives while the previous write is still crossing
 is refused, and its response has bit 0 of byte 0 set. The decision is made
 at byte 0. Writes to one node whose first bytes are at least 12 ring cycles
-apart are never refused.
+apart are never refused. A write to an address of 0x80 or above does not
+cross to the core, and it never counts as the previous write in these
+rules.
 
 Ring reads never wait on the core. The core copies the status word and the
 four counters in turn into shadow registers on the ring side, and a read
@@ -529,9 +542,9 @@ below.
        reported.
    * - k+2 to m+2
      - Every unit holds its reset values: broadcast bits zero, scalar
-       registers zero, counters, flags (the command error and launch wait
-       flags too) and condition queue cleared. A condition result at the
-       pins is dropped.
+       registers zero, counters, last HALT address (status bits 10:0),
+       flags (the command error and launch wait flags too) and condition
+       queue cleared. A condition result at the pins is dropped.
    * - m+2
      - ``cmd_in_ready`` rises.
    * - m+3
@@ -543,7 +556,11 @@ cycles k and k+1 (for example the write of a microcode half that was
 accepted before edge k) or be cut by the reset at edge k+2. The microcode
 store keeps its contents. From power-up, ``cmd_in_ready``,
 ``cmd_out_valid`` and both ``bcastN_valid`` are defined from edge k, and the
-broadcast bits from edge k+2.
+broadcast bits from edge k+2. After power-up and after scan shift,
+``ring_rst`` must also be held high for at least one ``ring_clk`` edge
+before the ring is used, and ``ring_out_valid`` is defined from that edge.
+Reads of 0x80 to 0x84 return defined values from one refresh bound after
+both resets.
 
 The ring node keeps forwarding packets during a core reset. A ring write
 whose synchronized request rises in the core during a core reset, up to edge

@@ -134,8 +134,10 @@ back-edge.
 
 The two words fetched after a HALT issue as invalid cycles, with their
 control fields ignored. The only other word that issues as an invalid cycle
-is the first body word of a loop with a count of zero (section 5.1). No
-fetched word is ever discarded, so the loop state kept at fetch is exact.
+is the first body word of a loop with a count of zero (section 5.1). These
+words are never held at issue, and the counter at ring address 0x83 does not
+count them. No fetched word is ever discarded, so the loop state kept at
+fetch is exact.
 
 LOOP, MLOOP, BANY, BALL, JUMP and HALT words must not stand in a delay
 slot. Code that breaks this rule is not supported.
@@ -291,9 +293,11 @@ The body runs from the LOOP word's address + ``b`` to the end address. The
 distance ``b`` is at least 4, so the loop push is seen before the first body
 word is fetched. A body may be a single word. A LOOP makes N passes. An
 MLOOP makes N + S - 1 passes, because the prologue and epilogue share the
-stored body. With N = 0 the body is skipped: its first word is fetched
-and issues as an invalid cycle, and fetch continues at the end address + 1.
-Every inner body must lie inside its parent's body.
+stored body. With N = 0 the body is skipped. Its first word is fetched and
+issues as an invalid cycle with its control field ignored, and fetch
+continues at the end address + 1, or, when the end word is also its parent's
+end word, with the parent's back-edge or exit. Every inner body must lie
+inside its parent's body.
 
 5.2 Fetch side
 --------------
@@ -315,7 +319,8 @@ straight code.
 
 A taken branch or jump leaves both stacks unchanged. A kernel leaves a loop
 only through its end word, and branches within a body stay inside that
-body.
+body. A LAUNCH empties both stacks, so the levels left by a HALT inside a
+body do not reach the next kernel.
 
 5.3 Tags
 --------
@@ -571,7 +576,11 @@ its two registers into the chain of the command port's ready register
 The reset tree is in the chains, so after shift its registers hold pattern
 data and the units can leave reset on different edges. ``rst`` must
 therefore be held high for at least three ``clk`` edges after ``scan_en``
-falls, and the outputs are defined from the third edge.
+falls, and the ``clk`` outputs are defined from the third edge. After
+power-up and after scan shift, ``ring_rst`` must also be held high for at
+least one ``ring_clk`` edge before the ring is used, and ``ring_out_valid``
+is defined from that edge. Reads of 0x80 to 0x84 return defined values from
+one refresh bound (KMC Interface, section 7.4) after both resets.
 
 9. Floorplan
 ============
@@ -801,7 +810,7 @@ more than half a buffer's delay (6 ps) ahead of the banks' own mean, which
 holds the SRAM spread. The lead falls from SS to FF, because the SRAM
 clock paths hold more wire than the flops' paths. The core
 clock insertion delay is at most 350 ps at every corner, with the tree on
-M5 and M6 and LVT clock buffers. SLVT cells are at most 32% of standard
+M5 to M7 and LVT clock buffers. SLVT cells are at most 32% of standard
 cells, and hold buffers under 10% of standard-cell area.
 
 Static drop is at most 3% on each rail at the workload's power. Every SRAM
