@@ -211,12 +211,16 @@ fix and the test or run that covers it.
        first sampled (KMC Interface, section 9).
      - Bench resets, four-state run
    * - 23
-     - A ring write whose request reaches the core just after ``rst`` falls
-       is answered but lost, because the unit's leaf is still high.
+     - A ring write answered as taken whose request reaches the core while
+       the unit's leaf is high is lost. Releases 1.0 to 1.2.1 behave so.
      - medium
-     - Capture and the settling count use the ring node's leaf, and the
-       interface states the window.
-     - Bench resets (requests around reset exit)
+     - From release 1.3 the node refuses writes while the synchronized
+       leaf is high, and the acknowledge rises only once the register is
+       written out of reset, so a taken write waits and is written once.
+       Capture and the settling count use the ring node's leaf, and the
+       interface states the refusal window.
+     - Bench resets (requests around reset exit, and from release 1.3
+       writes around 400-edge resets)
    * - 24
      - A microcode half whose write request rises during reset entry may or
        may not be written.

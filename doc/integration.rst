@@ -32,7 +32,10 @@ outline, pins, pin order, placement and clock tree are those of release
      - ``make command_error-checks`` (``build/command_error/views``)
 
 The command port, its records and latencies, the broadcast, the ring
-packets and every other status bit are the same in both releases. Scan
+packets and every other status bit are the same in both releases. Releases
+1.0, 1.1 and 1.2.1 answer a ring write whose request reaches the core
+during a core reset as taken, and lose it. From release 1.3 such a write
+is refused or written once after the reset (KMC Interface, section 9). Scan
 chain 0 holds two more flops in release 1.1 (705), so a shift takes 801
 cycles. The clock latencies, skews and power of sections 3 and 5 hold for
 both: run command_error_3 measured the same clock figures at every corner
@@ -306,7 +309,7 @@ shift takes 800 cycles.
 ======================================
 
 Release 1.3 is the base for the next mask set: release 1.1's function at
-850 MHz, built anew from synthesis with 23 clusters of spare cells (KMC
+850 MHz, with ring writes held across a core reset, built anew from synthesis with 23 clusters of spare cells (KMC
 Specification, section 13). Release 1.3.1 is a change of metal alone on
 its routed database that adds the launch wait flag, bit 19 of the status
 word (KMC Launch Wait ECO). A die built for release 1.1 takes either, and
@@ -319,8 +322,9 @@ what it keeps and what it takes anew are listed below.
      - Taken anew from the base
    * - Outline, every pin's layer and position, pin order, LEF abstract
      - Liberty models at SS, TT and FF, netlist, SPEF, SDC by mode
-   * - Function in mode ``func`` and every port's cycle behaviour (1.3),
-       the same with bit 19 of the status word (1.3.1)
+   * - Function in mode ``func`` and every port's cycle behaviour, except
+       ring writes near a core reset (1.3), the same with bit 19 of the
+       status word (1.3.1)
      - Scan chains and shift length, and so the scan patterns
    * - Clock latency, within 10 ps at every corner
      - The exact latency below, for the top's hold check

@@ -466,10 +466,14 @@ read sees them.
 A ring write crosses to the core as held data with a four-phase request and
 acknowledge, and is written into its register 4 to 6 core cycles after the
 request rises. The handshake takes about ten ring cycles. A request for
-this node whose write arrives while the previous write is still crossing
-is refused, and its response has bit 0 of byte 0 set. The decision is made
-at byte 0. Writes to one node whose first bytes are at least 12 ring cycles
-apart are never refused. A write to an address of 0x80 or above does not
+this node whose write arrives while the previous write is still crossing,
+or while the node sees the core in reset (bit 31 of the status word), is
+refused, and its response has bit 0 of byte 0 set. The decision is made at
+byte 0. A write that is not refused is written into its register exactly
+once, after the core reset when one comes between (section 9). Writes to
+one node whose first bytes are at least 12 ring cycles apart are never
+refused, except that a write whose byte 0 arrives from edge k of a core
+reset to 8 ring cycles after its edge m+2 can be refused. A write to an address of 0x80 or above does not
 cross to the core, and it never counts as the previous write in these
 rules.
 
@@ -562,11 +566,12 @@ before the ring is used, and ``ring_out_valid`` is defined from that edge.
 Reads of 0x80 to 0x84 return defined values from one refresh bound after
 both resets.
 
-The ring node keeps forwarding packets during a core reset. A ring write
-whose synchronized request rises in the core during a core reset, up to edge
-m+1, is lost, because the scalar registers are cleared through edge m+2, but
-it is still answered. One whose request rises at edge m+2 or later is
-written. Ring reads return the last shadow values. Bit 31 of the status word
+The ring node keeps forwarding packets during a core reset. Ring writes for
+this node are refused while bit 31 of the status word is set. A write taken
+before bit 31 rises whose request reaches the core during the reset waits,
+and is written once at edge m+5 or later. It keeps the node busy until at
+most 8 ring cycles after edge m+2 (section 7.4). Ring reads return the last
+shadow values. Bit 31 of the status word
 is set while the ring leaf of the reset tree is high (sampled high at edges
 k+2 to m+2), and it reaches ring reads through a two-stage ``ring_clk``
 synchronizer. The data held for a copy is not reset. From edge m+3, no new
@@ -579,7 +584,7 @@ lost, still moves the command error flag in cycles k and k+1.
 
 While ``ring_rst`` is high, the ring node drops all bytes, ``ring_out_valid``
 is low, and the shadows are cleared. After it, each shadow reads 0 until
-its next copy, within the refresh bound. A ring write that has not yet reached
-the core may be lost. A reset of either side can lose a ring write, but
-never creates or repeats one. The ring accepts bytes from the first cycle in
+its next copy, within the refresh bound. A ring write that the core has not
+yet taken may be lost. A ring reset can lose a ring write, but no reset
+creates or repeats one. The ring accepts bytes from the first cycle in
 which ``ring_rst`` is low.

@@ -33,8 +33,9 @@ The flag is one register of ``kmc_command``, listed below.
 
 The RTL, model and bench changes are one patch
 (``eco/launch_wait/launch_wait.patch``). ``make launch_wait-src`` copies
-the repository's sources into ``build/launch_wait/src``, applies release
-1.1's patch and then this one, both without fuzz, generates the cases and
+the repository's sources into ``build/launch_wait/src``, applies the
+base's two patches (release 1.1's and the ring write patch) and then this
+one, all without fuzz, generates the cases and
 rewrites every path to the copy. The bench gains the run ``launch_wait``
 (KMC Specification, section 11). ``make launch_wait-synth`` synthesizes
 the copy with the base's flow settings, and that netlist is the ECO

@@ -540,10 +540,26 @@ and from ``reset_first``. They are listed below.
      - Words issued in cycles k and k+1 are not broadcast as valid
 
 A ring write crosses to the core as held data with a four-phase request and
-acknowledge. The core acts only on a rising synchronized request while
-``reset_ring`` is low, and its acknowledge follows the synchronized request
-even during reset, so a reset of either side can drop a write but never
-create or repeat one. Core state that the ring reads is copied to
+acknowledge. The core takes a synchronized request while ``reset_ring`` is
+low and no ring write is pending, and the acknowledge (``write_done``) rises
+only at the edge at which the register is written out of reset. A request
+that rises during a core reset, or whose write the reset cuts, is therefore
+taken again after it and written once. At byte 0 the ring side refuses a
+write while the previous one is crossing or while the synchronized
+``reset_ring`` (bit 31 of the status word) is high.
+
+A write taken just before that flag rises waits through the reset. The
+core takes it at edge m+3 and writes it at edge m+5, one edge later when a
+command write goes first. The acknowledge then rises within two ring
+cycles, the request falls at the next ring edge, and the acknowledge falls
+two ring cycles after the request has passed the synchronizer and
+``write_done`` (three core cycles). With the ring edge that samples the
+next byte 0, the node is free at most 6.8 ring cycles after edge m+2 at
+850 MHz, and the KMC Interface, section 7.4, allows refusal until 8 ring
+cycles after it. A ring reset can drop a write that the core has not yet
+taken, but no reset creates or repeats one.
+
+Core state that the ring reads is copied to
 ring-side shadow registers by the same scheme. The data held for a copy is
 not reset, and after ``reset_ring`` falls no new copy starts until the
 synchronized acknowledge is low and 48 core cycles (more than four ring
@@ -859,7 +875,10 @@ KMC Interface, independently of the RTL. Its runs are listed below.
        k-1, ring writes whose request rises at m+1 to m+3 and a REG_READ
        header at k. Both broadcast copies are compared in every cycle. An
        idle reset after every register is written reads all of them back
-       as zero
+       as zero. From release 1.3, on the patched copy, 21 ring writes around
+       idle resets of 400 edges, with byte 0 from 4 ring cycles before edge
+       k to 12 after edge m+2, each refused or read back after the reset and
+       then overwritten by a command
    * - command_error
      - Release 1.1 only, on the patched copy. Unassigned codes among a
        kernel's arguments and microcode writes, then its LAUNCH, a clean
@@ -1018,15 +1037,16 @@ so the balance holds, and insertion stays under 350 ps. The flops' mean of
 ===================
 
 Release 1.3 (configuration ``spare``) is release 1.1's function at 850
-MHz, implemented again from synthesis with clusters of spare cells placed
+MHz, with ring writes held across a core reset (section 8.2), implemented again from synthesis with clusters of spare cells placed
 among the logic, so that a later change of function can be made on metal
 masks alone. Its outline, pins, pin order and LEF abstract are release
 1.1's, and the flops' mean of each clock stays within 10 ps of release
 1.1's at every corner, so a die floorplanned and balanced for release 1.1
 takes it. Its netlist, placement, scan chains, clock tree and timing views
 are its own. The base is built from a copy of the sources (``make
-spare-src``): the repository's sources with release 1.1's patch, and no
-patch of its own. Its flow is release 1.0's (``spare/config.mk`` includes
+spare-src``): the repository's sources with release 1.1's patch and the
+ring write patch (``spare/ring_write.patch``), which changes the ring node
+alone. Its flow is release 1.0's (``spare/config.mk`` includes
 ``flow/config.mk``) with the spare stage of section 13.3 and the latency
 trim of section 12.3.
 

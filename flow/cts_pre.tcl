@@ -42,7 +42,7 @@ utl::info FLW 951 "Scan inputs: $buffered port buffers inserted."
 # ----------------------------------------------------------------------------
 
 # The platform's clock estimate is 51 ohm/um. The tree is routed on M5
-# and M6, so the builder and the repair that follows use M5 instead.
+# to M7, so the builder and the repair that follows use M5 instead.
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------

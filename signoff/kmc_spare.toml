@@ -4,7 +4,8 @@
 
 include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
 
-# The base's copy (make spare-src): release 1.1's sources. -D
+# The base's copy (make spare-src): release 1.1's sources with the ring
+# write patch. -D
 # variant=spare judges the routed database before the swap and the repair
 # round (the pre-repair timing run of make spare).
 design = "build/spare/src/design.json"
@@ -39,4 +40,16 @@ sdc  = ["constraints/kmc_shift.sdc", "constraints/kmc_flow.sdc"]
 [frozen]
 start  = "build/kmc/flow/results/asap7/kmc/command_error/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the base is a new implementation of release 1.1's RTL from synthesis with spare cells placed after global placement, so its placement, scan chains and clock tree are its own; a die built for release 1.1 takes it on the same outline, pins and pin order"
+reason = "the base is a new implementation of release 1.1's RTL and the ring write patch from synthesis with spare cells placed after global placement, so its placement, scan chains and clock tree are its own; a die built for release 1.1 takes it on the same outline, pins and pin order"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Sign-off runs the bench of the base's copy, so the build remakes the copy
+# from the patched ring write patch.
+[[fault]]
+name  = "ring_write_old_node"
+patch = "tests/cases/ring_write_old_node.patch"
+build = "make -B spare-src"
+fails = "bench"

@@ -10,7 +10,8 @@ include $(SPARE_FLOW_DIR)/../flow/config.mk
 # ----------------------------------------------------------------------------
 
 # The base's copy (make spare-src): release 1.1's RTL with the command
-# error patch. The constraints are the repository's.
+# error patch and the ring write patch. The constraints are the
+# repository's.
 SPARE_SRC := $(KMC_ROOT)/build/spare/src
 
 export VERILOG_FILES = $(addprefix $(SPARE_SRC)/rtl/,$(KMC_RTL))
@@ -32,9 +33,10 @@ export KMC_SPARE_MARGIN_UM     = 5
 # ----------------------------------------------------------------------------
 
 # Flops' mean of clk at SS on the placement estimate after the balance.
-# Release 1.0's tree stood at 335.6 ps here and at 310.1 ps at sign-off,
-# which release 1.1 kept.
-export KMC_CLOCK_MEAN_PS = 335.6
+# The spares' flops and buffers load the root more than release 1.0's
+# tree did, so the estimate is aimed 12.6 ps below its 335.6 ps to bring
+# the mean at sign-off near release 1.1's 310.1 ps.
+export KMC_CLOCK_MEAN_PS = 323.0
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -25,17 +25,24 @@ SPARE_ECO  := spare_eco
 SPARE_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=$(SPARE_FLOW_CONFIG) FLOW_WORK=$(SPARE_WORK) \
              FLOW_CORES=$(SPARE_CORES) ROUTE_CORES=$(SPARE_CORES)
 
-.PHONY: spare-src spare-copy-check spare-synth spare-place spare-early spare-flow-check \
+.PHONY: spare-src spare-bench spare-copy-check spare-synth spare-place spare-early spare-flow-check \
         spare-check spare-check-stages spare-check-faults spare spare-chain spare-signoff spare-checks ci-spare spare-picture
 
 # ----------------------------------------------------------------------------
 # Copy of the sources
 # ----------------------------------------------------------------------------
 
-$(SPARE_SRC)/design.json: $(CE_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
-	$(call KMC_SOURCE_COPY,$(SPARE_SRC),$(CE_PATCH))
+# Release 1.1's patch, then the ring write patch, which holds a ring write
+# across a core reset
+RW_PATCH := spare/ring_write.patch
+
+$(SPARE_SRC)/design.json: $(CE_PATCH) $(RW_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
+	$(call KMC_SOURCE_COPY,$(SPARE_SRC),$(CE_PATCH) $(RW_PATCH))
 
 spare-src: $(SPARE_SRC)/design.json
+
+spare-bench: $(SPARE_SRC)/design.json
+	signoff run $(SPARE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SPARE_DIR)/bench
 
 spare-copy-check: $(SPARE_SRC)/design.json
 	python3 scripts/copy_paths.py $(SPARE_SRC) --others $(KMC_COPIES)
@@ -154,11 +161,10 @@ spare-checks: | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
 # Continuous integration of the base
 # ----------------------------------------------------------------------------
 
-# The base's RTL and bench are release 1.1's, which CI runs already. The
-# launch wait ECO's bench, copy and patch checks run ahead of the base's
-# placement.
+# The base's bench and the launch wait ECO's bench, copy and patch checks
+# run ahead of the base's placement.
 ci-spare:
-	$(MAKE) --no-print-directory -j1 ci-launch_wait spare-copy-check spare-early spare-flow-check spare-check-faults
+	$(MAKE) --no-print-directory -j1 spare-bench ci-launch_wait spare-copy-check spare-early spare-flow-check spare-check-faults
 	$(MAKE) --no-print-directory spare-check SPARE_ODB=$(SPARE_RESULTS)/$(SPARE_BASE)/3_place.odb
 
 # ----------------------------------------------------------------------------

@@ -16,10 +16,10 @@ LW_SIGNOFF := $(SIGNOFF_OUT)/kmc_launch_wait
 # Copy of the sources
 # ----------------------------------------------------------------------------
 
-# Release 1.1's patch, then the ECO's own, on a fresh copy of the
+# The base's two patches, then the ECO's own, on a fresh copy of the
 # repository's sources
-$(LW_SRC)/design.json: $(LW_PATCH) $(CE_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
-	$(call KMC_SOURCE_COPY,$(LW_SRC),$(CE_PATCH) $(LW_PATCH))
+$(LW_SRC)/design.json: $(LW_PATCH) $(CE_PATCH) $(RW_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
+	$(call KMC_SOURCE_COPY,$(LW_SRC),$(CE_PATCH) $(RW_PATCH) $(LW_PATCH))
 
 launch_wait-src: $(LW_SRC)/design.json
 
@@ -39,15 +39,15 @@ launch_wait-copy-check-faults: $(CE_SRC)/design.json
 	  echo "copy check passed on a copy of release 1.1's copy"; exit 1; \
 	fi; echo "copy check failed as expected: $$(grep -m1 'COPY FAIL' $(LW_COPY_FAULT).log)"
 
-# Both patches on a fresh copy of the tree, in order and without fuzz: the
-# first is applied, the second tried with --dry-run.
+# The three patches on a fresh copy of the tree, in order and without
+# fuzz: the base's two are applied, the ECO's tried with --dry-run.
 LW_DRY_RUN = $(LW_DIR)/patch_check
 launch_wait-patch-check:
 	$(call CE_FRESH_COPY,$(LW_DRY_RUN)/tree)
-	patch -d $(LW_DRY_RUN)/tree -p1 --fuzz=0 --no-backup-if-mismatch < $(CE_PATCH) > $(LW_DRY_RUN)/first.log 2>&1
+	cat $(CE_PATCH) $(RW_PATCH) | patch -d $(LW_DRY_RUN)/tree -p1 --fuzz=0 --no-backup-if-mismatch > $(LW_DRY_RUN)/first.log 2>&1
 	@if patch -d $(LW_DRY_RUN)/tree --dry-run --fuzz=0 -p1 < $(LW_PATCH) > $(LW_DRY_RUN)/tree.log 2>&1 && \
 	   ! grep -q -i -e fuzz -e failed -e reject -e malformed $(LW_DRY_RUN)/first.log $(LW_DRY_RUN)/tree.log; then \
-	  echo "both patches apply in order with offsets only: $$(cat $(LW_DRY_RUN)/first.log $(LW_DRY_RUN)/tree.log | grep -c offset) hunks moved"; \
+	  echo "the three patches apply in order with offsets only: $$(cat $(LW_DRY_RUN)/first.log $(LW_DRY_RUN)/tree.log | grep -c offset) hunks moved"; \
 	else cat $(LW_DRY_RUN)/first.log $(LW_DRY_RUN)/tree.log; echo "the patches need fuzz or fail"; exit 1; fi
 
 # ----------------------------------------------------------------------------
@@ -108,7 +108,7 @@ ci-launch_wait:
 # would accept, must make the check fail.
 launch_wait-patch-check-faults:
 	$(call CE_FRESH_COPY,$(LW_DRY_RUN)/moved)
-	patch -d $(LW_DRY_RUN)/moved -p1 --fuzz=0 --no-backup-if-mismatch < $(CE_PATCH) > $(LW_DRY_RUN)/moved_first.log 2>&1
+	cat $(CE_PATCH) $(RW_PATCH) | patch -d $(LW_DRY_RUN)/moved -p1 --fuzz=0 --no-backup-if-mismatch > $(LW_DRY_RUN)/moved_first.log 2>&1
 	sed -i 's#^  logic         status_full;$$#  logic         status_full;  // context changed#' $(LW_DRY_RUN)/moved/rtl/kmc.sv
 	grep -q "context changed" $(LW_DRY_RUN)/moved/rtl/kmc.sv
 	@if patch -d $(LW_DRY_RUN)/moved --dry-run --fuzz=0 -p1 < $(LW_PATCH) > $(LW_DRY_RUN)/moved.log 2>&1 && \
