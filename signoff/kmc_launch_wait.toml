@@ -4,16 +4,19 @@
 
 include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
 
-# The ECO's copy (make launch_wait-src): release 1.1's patch and the ECO's
-# own on the repository's sources, and its synthesis with the flow's
-# settings, which equivalence compares with the ECO's final netlist.
+# The ECO's copy (make launch_wait-src): the base's two patches and the
+# ECO's own on the repository's sources, and its synthesis with the flow's
+# settings, which equivalence compares with the ECO's final netlist. The
+# synthesis writes the status queue as two rows of 64 bits, so the netlist
+# that equivalence reads carries the base's names of four rows of 32
+# (eco/launch_wait/register_names.py).
 design = "build/launch_wait/src/design.json"
 
 [vars]
 final = "6_final"
 
 [files]
-synth = "build/launch_wait/flow/results/asap7/kmc/launch_wait/1_2_yosys.v"
+synth = "build/launch_wait/flow/results/asap7/kmc/launch_wait/1_2_yosys_names.v"
 odb   = "build/launch_wait/flow/results/asap7/kmc/launch_wait/$final.odb"
 gds   = "build/launch_wait/flow/results/asap7/kmc/launch_wait/$final.gds"
 

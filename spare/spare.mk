@@ -164,7 +164,8 @@ spare-checks: | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
 # The base's bench and the launch wait ECO's bench, copy and patch checks
 # run ahead of the base's placement.
 ci-spare:
-	$(MAKE) --no-print-directory -j1 spare-bench ci-launch_wait spare-copy-check spare-early spare-flow-check spare-check-faults
+	$(MAKE) --no-print-directory -j1 spare-bench ci-launch_wait spare-copy-check spare-early spare-flow-check spare-check-faults \
+	  launch_wait-names-fault
 	$(MAKE) --no-print-directory spare-check SPARE_ODB=$(SPARE_RESULTS)/$(SPARE_BASE)/3_place.odb
 
 # ----------------------------------------------------------------------------

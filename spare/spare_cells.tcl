@@ -307,17 +307,21 @@ set clock_nets [dict create \
   ring_clk [[$block findBTerm ring_clk] getNet]]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Each cluster is one row segment at the nearest free place to its point
+# Each cluster is one row segment at the nearest free place to its point.
+# A register that no allowed place reaches may sit in a channel between
+# two banks, which is narrower than a cluster, so its own cluster is
+# searched for up to 150 rows away, where the channel opens.
 proc kmc_spare_place { point width strict } {
   variable block
   variable site_width
   variable row_height
   lassign $point x y
+  set rows [expr {$strict ? 10 : 150}]
   set best ""
   foreach row [$block getRows] {
     set box [$row getBBox]
     set dy [expr {abs([$box yMin] + $row_height / 2 - $y)}]
-    if { $dy > 10 * $row_height } {
+    if { $dy > $rows * $row_height } {
       continue
     }
     for { set shift 0 } { $shift <= 400 } { incr shift } {

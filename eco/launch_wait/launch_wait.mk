@@ -9,7 +9,7 @@ LW_CONFIG  := signoff/kmc_launch_wait.toml
 LW_SIGNOFF := $(SIGNOFF_OUT)/kmc_launch_wait
 
 .PHONY: launch_wait-src launch_wait-bench launch_wait-copy-check launch_wait-copy-check-faults \
-        launch_wait-patch-check launch_wait-patch-check-faults launch_wait-synth launch_wait launch_wait-signoff launch_wait-checks \
+        launch_wait-patch-check launch_wait-patch-check-faults launch_wait-synth launch_wait-names-fault launch_wait launch_wait-signoff launch_wait-checks \
         ci-launch_wait launch_wait-picture
 
 # ----------------------------------------------------------------------------
@@ -67,11 +67,22 @@ LW_MAKE     = $(MAKE) --no-print-directory FLOW_CONFIG=$(SPARE_FLOW_CONFIG) FLOW
 $(LW_RESULTS)/1_2_yosys.v: $(LW_SRC)/design.json
 	+$(LW_MAKE) FLOW_ARGS="VERILOG_FILES='$(LW_VERILOG)'" synth
 
-launch_wait-synth: $(LW_RESULTS)/1_2_yosys.v
+# Equivalence reads the netlist with the base's names for the status queue
+LW_NAMED = $(LW_RESULTS)/1_2_yosys_names.v
+$(LW_NAMED): $(LW_RESULTS)/1_2_yosys.v eco/launch_wait/register_names.py
+	python3 eco/launch_wait/register_names.py $< $@
+
+launch_wait-synth: $(LW_NAMED)
+
+# The base's own netlist has no wide rows, which the renaming must refuse.
+launch_wait-names-fault: $(SPARE_RESULTS)/$(SPARE_BASE)/1_2_yosys.v
+	@if python3 eco/launch_wait/register_names.py $< $(LW_DIR)/names_fault.v > $(LW_DIR)/names_fault.log 2>&1; then \
+	  echo "renaming passed on the base's netlist"; exit 1; \
+	fi; echo "renaming failed as expected: $$(cat $(LW_DIR)/names_fault.log)"
 
 # The script reads the base's final database alone and takes its
 # constraints as they stand. The chains are the base's.
-$(LW_RESULTS)/6_final.gds: $(LW_RESULTS)/1_2_yosys.v $(LW_SCRIPT) | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
+$(LW_RESULTS)/6_final.gds: $(LW_NAMED) $(LW_SCRIPT) | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
 	mkdir -p $(LW_LOGS) $(LW_REPORTS)
 	ECO_IN=$(SPARE_RESULTS)/$(SPARE_ECO) ECO_DB=6_final.odb ECO_OUT=$(LW_RESULTS) \
 	  openroad -exit -no_splash -threads $(SPARE_CORES) $(LW_SCRIPT) \
