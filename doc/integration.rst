@@ -309,7 +309,7 @@ shift takes 800 cycles.
 ======================================
 
 Release 1.3 is the base for the next mask set: release 1.1's function at
-850 MHz, with ring writes held across a core reset, built anew from synthesis with 23 clusters of spare cells (KMC
+850 MHz, with ring writes held across a core reset, built anew from synthesis with 17 clusters of spare cells (KMC
 Specification, section 13). Release 1.3.1 is a change of metal alone on
 its routed database that adds the launch wait flag, bit 19 of the status
 word (KMC Launch Wait ECO). A die built for release 1.1 takes either, and
@@ -332,10 +332,13 @@ what it keeps and what it takes anew are listed below.
 The clusters are listed below for later fixes, from the spare stage's
 report of the base (``spare_cells.txt`` of variant ``spare``). Each
 holds the cells of the KMC Specification, section 13.1. The position is
-the lower left corner of the cluster's row segment in um. The clusters
-that hold ``ring_clk`` flops stand under the left-arm banks beside the
-ring unit, and the one on the top edge row serves the first reset
-register beside the ``rst`` pin.
+the lower left corner of the cluster's row segment in um. The two
+clusters that hold ``ring_clk`` flops stand under the left-arm banks
+beside the ring unit. Three clusters stand in the macro halo, each for a
+register that no other place reaches: ``spare_14`` and ``spare_15``
+below the channels of banks 2 and 1, and ``spare_16`` on the top edge row
+beside the first reset register and the ``rst`` pin. The SRAM nets crowd
+M2 to M5 there, so a metal-only fix takes no cell from them.
 
 .. list-table::
    :header-rows: 1
@@ -346,116 +349,86 @@ register beside the ``rst`` pin.
      - Cells
      - Flops
    * - ``spare_0``
-     - 125.226, 109.350
+     - 101.196, 109.350
      - left arm
      - 28
      - 2 ``clk``, 2 ``ring_clk``
    * - ``spare_1``
-     - 117.234, 105.030
+     - 137.214, 109.080
      - left arm
      - 28
      - 2 ``clk``, 2 ``ring_clk``
    * - ``spare_2``
-     - 133.218, 105.300
-     - left arm
-     - 28
-     - 2 ``clk``, 2 ``ring_clk``
+     - 151.038, 24.300
+     - corner square
+     - 26
+     - 2 ``clk``
    * - ``spare_3``
-     - 146.988, 28.350
+     - 71.010, 72.900
      - corner square
      - 26
      - 2 ``clk``
    * - ``spare_4``
-     - 67.014, 76.950
+     - 163.026, 68.850
      - corner square
      - 26
      - 2 ``clk``
    * - ``spare_5``
-     - 167.022, 68.850
+     - 111.024, 52.650
      - corner square
      - 26
      - 2 ``clk``
    * - ``spare_6``
-     - 103.032, 52.650
-     - corner square
-     - 26
-     - 2 ``clk``
-   * - ``spare_7``
      - 102.546, 4.050
      - corner square
      - 26
      - 2 ``clk``
-   * - ``spare_8``
-     - 190.566, 3.780
+   * - ``spare_7``
+     - 194.562, 3.780
      - right arm
      - 26
      - 2 ``clk``
+   * - ``spare_8``
+     - 38.556, 105.300
+     - left arm
+     - 26
+     - 2 ``clk``
    * - ``spare_9``
-     - 70.578, 101.250
+     - 126.576, 101.250
      - left arm
      - 26
      - 2 ``clk``
    * - ``spare_10``
-     - 51.030, 36.450
+     - 63.018, 32.130
      - corner square
      - 26
      - 2 ``clk``
    * - ``spare_11``
-     - 111.024, 64.530
-     - corner square
+     - 183.006, 56.700
+     - right arm
      - 26
      - 2 ``clk``
    * - ``spare_12``
-     - 179.010, 64.800
-     - right arm
+     - 110.592, 3.780
+     - corner square
      - 26
      - 2 ``clk``
    * - ``spare_13``
-     - 210.546, 4.050
-     - right arm
+     - 38.502, 4.050
+     - corner square
      - 26
      - 2 ``clk``
    * - ``spare_14``
-     - 82.566, 4.050
-     - corner square
+     - 100.926, 112.320
+     - left arm, below a bank channel
      - 26
      - 2 ``clk``
    * - ``spare_15``
-     - 38.502, 109.350
-     - left arm
+     - 62.262, 112.320
+     - left arm, below a bank channel
      - 26
      - 2 ``clk``
    * - ``spare_16``
-     - 138.996, 28.080
-     - corner square
-     - 26
-     - 2 ``clk``
-   * - ``spare_17``
-     - 78.570, 100.980
-     - left arm
-     - 26
-     - 2 ``clk``
-   * - ``spare_18``
-     - 48.006, 36.180
-     - corner square
-     - 26
-     - 2 ``clk``
-   * - ``spare_19``
-     - 174.582, 4.050
-     - right arm
-     - 26
-     - 2 ``clk``
-   * - ``spare_20``
-     - 50.598, 101.250
-     - left arm
-     - 26
-     - 2 ``clk``
-   * - ``spare_21``
-     - 190.998, 56.700
-     - right arm
-     - 26
-     - 2 ``clk``
-   * - ``spare_22``
      - 161.946, 198.990
      - top edge, left arm
      - 26

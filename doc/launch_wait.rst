@@ -51,9 +51,12 @@ removed, moved or resized, and the fill stays as it is. Each gate is taken
 from the nearest cluster that still has a free one of its kind, a spare
 being free while every input is on its cluster's tie net. The flop must be
 clocked from ``clk`` through the tree's buffers alone, and its ``QN`` net
-must have no wire from V5 up. The spares that the script connected on the
-base of run spare_1 in run lw_3 are listed below with their distance from
-the logic they serve (the ready register for the command side,
+must have no wire from V5 up. No spare is taken from a cluster that stands
+within the 4 um macro halo (``spare_14`` to ``spare_16`` on the base),
+because the SRAM nets crowd M2 to M5 there, and a disturbed SRAM net
+cannot always be routed again under M5. The spares that the script connected on the base of
+run spare_2 in run lw_5 are listed below with their distance from the
+logic they serve (the ready register for the command side,
 ``copy_data[19]`` for the ring side).
 
 .. list-table::
@@ -64,66 +67,62 @@ the logic they serve (the ready register for the command side,
      - Cell
      - Function
      - Distance (um)
-   * - ``spare_17_inv_1``
+   * - ``spare_0_inv_0``
      - INVx1
      - ``cmd_in_ready`` from its register's QN
-     - 7.8
-   * - ``spare_9_nand2_1``
-     - NAND2x1
-     - Transfer at the port, inverted
-     - 7.6
-   * - ``spare_17_nor3_0``
-     - NOR3x1
-     - Code bits 3:1 all zero
-     - 9.6
-   * - ``spare_9_buf_0``
-     - BUFx4
-     - ``cmd_in_data[60]`` from its port
-     - 8.2
-   * - ``spare_9_nand2_2``
-     - NAND2x1
-     - Code 1 (LAUNCH), inverted
-     - 7.9
-   * - ``spare_9_nor2_1``
-     - NOR2x1
-     - Transfer of a LAUNCH
-     - 7.9
-   * - ``spare_17_inv_2``
-     - INVx1
-     - Transfer of a LAUNCH, inverted
-     - 8.0
-   * - ``spare_9_aoi221_1``
-     - AOI221x1
-     - Next state of the flag
-     - 9.4
-   * - ``spare_17_flop_0``
-     - SDFHx1
-     - The flag (``launch_wait``)
-     - 8.7
-   * - ``spare_1_inv_0``
-     - INVx1
-     - The flag from the flop's QN
-     - 9.1
-   * - ``spare_1_nand2_0``
-     - NAND2x1
-     - ``copy_next`` bits 1:0 not both zero
-     - 9.6
-   * - ``spare_1_xor2_0``
-     - XOR2x1
-     - Status word selected (``copy_next`` 0, or 5 to 7)
-     - 16.1
-   * - ``spare_1_nand3_0``
-     - NAND3x1
-     - Flag loaded at a copy start, inverted
-     - 10.1
-   * - ``spare_1_inv_1``
-     - INVx1
-     - Old D input of ``copy_data[19]``, inverted
-     - 9.2
+     - 26.7
    * - ``spare_0_nand2_0``
      - NAND2x1
+     - Transfer at the port, inverted
+     - 27.3
+   * - ``spare_0_nor3_0``
+     - NOR3x1
+     - Code bits 3:1 all zero
+     - 28.7
+   * - ``spare_0_nand2_1``
+     - NAND2x1
+     - Code 1 (LAUNCH), inverted
+     - 34.9
+   * - ``spare_0_nor2_0``
+     - NOR2x1
+     - Transfer of a LAUNCH
+     - 28.2
+   * - ``spare_0_inv_1``
+     - INVx1
+     - Transfer of a LAUNCH, inverted
+     - 26.9
+   * - ``spare_0_aoi221_0``
+     - AOI221x1
+     - Next state of the flag
+     - 30.8
+   * - ``spare_8_flop_1``
+     - SDFHx1
+     - The flag (``launch_wait``)
+     - 34.7
+   * - ``spare_0_inv_2``
+     - INVx1
+     - The flag from the flop's QN
+     - 15.6
+   * - ``spare_0_nand2_2``
+     - NAND2x1
+     - ``copy_next`` bits 1:0 not both zero
+     - 23.7
+   * - ``spare_0_xor2_0``
+     - XOR2x1
+     - Status word selected (``copy_next`` 0, or 5 to 7)
+     - 22.2
+   * - ``spare_0_nand3_0``
+     - NAND3x1
+     - Flag loaded at a copy start, inverted
+     - 16.3
+   * - ``spare_0_inv_3``
+     - INVx1
+     - Old D input of ``copy_data[19]``, inverted
+     - 24.0
+   * - ``spare_9_nand2_0``
+     - NAND2x1
      - New D input of ``copy_data[19]``
-     - 17.1
+     - 38.7
 
 The flop holds ``QN`` only, so its next state is written as
 ``AOI221(launch, running_n, launch_n, flag_n, reset)``, which is 0 under
@@ -144,12 +143,11 @@ ports, ``cmd_in_ready`` and ``copy_next`` at the QN of their registers,
 tree is tapped from the copy whose net has a load nearest to the spare and
 no wire on the frozen layers. The script stops if every copy of a
 register's output has one. A port is never tapped on its own net, which
-must reach only buffers. ``cmd_in_data[60]`` has one port buffer, whose
-output net runs on M6, so it is tapped through the cluster's spare
-``BUFx4`` on the port's own net, which has no wire above M5. Run lw_2
-tapped that net with the NAND2 directly, and sign-off failed it::
-
-   fail port_buffers: 1 ports meet logic with no buffer or pad between: cmd_in_data[60]
+must reach only buffers. A port whose every buffer drives a net with wire
+from V5 up is tapped through a cluster's spare ``BUFx4`` on the port's own
+net, which has no wire above M5. On the base of run spare_2 every port
+that the change reads has a buffer net under V5, so no spare buffer is
+used.
 
 4. Routing
 ==========

@@ -1143,9 +1143,12 @@ registers are covered first, and their clusters hold two flops of each
 clock, because the core side of ``kmc_ring`` (the copy registers and the
 handshake) is on ``clk``. Those clusters then count for the ``clk``
 cover. A register that no allowed place reaches gets a cluster of its own
-in the nearest free row segment, wherever that is. This serves the first
-reset register, which the flow places beside the ``rst`` pin at the top
-edge above bank 3, so the stage places that register first. The clusters
+in the nearest free row segment within 150 rows, wherever that is. This
+serves the first reset register, which the flow places beside the ``rst``
+pin at the top edge above bank 3, so the stage places that register
+first, and registers that placement puts in the 10 um channel between
+the two macros of a left-arm bank, which is narrower than a cluster, so
+their clusters stand below the channel's mouth. The clusters
 of the base are listed in the KMC Integration Notes, section 7.
 
 13.3 Flow and checks
@@ -1191,6 +1194,8 @@ cluster removed that is the only one in reach of some register, and the
 ---------------------------------
 
 Release 1.3.1 adds the launch wait flag to the base from its spares alone
-(KMC Launch Wait ECO). It takes 15 gates and one flop from four clusters
-within 17.1 um of the logic they serve, on both sides of the block's
-command and ring units, and routes them on M2 to M5.
+(KMC Launch Wait ECO). It takes 14 gates and one flop from three clusters
+outside the macro halo, within 38.7 um of the logic they serve, on both
+sides of the block's command and ring units, and routes them on M2 to
+M5. The farthest, 38.7 um on the ring side, is within the 40 um reach of
+section 13.2.

@@ -255,15 +255,13 @@ reason = "scan flops are swapped in after floorplan and chains are stitched by p
 # Clock-domain crossings
 # ============================================================================
 
+# The ring write acknowledge differs between the ring nodes, so each
+# configuration's ring node file lists it.
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.write_request"]
 reason = "ring write request, held high until the acknowledge returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.u_write_sync.q"]
-reason = "ring write acknowledge, the synchronized request sent back to the ring"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -284,7 +282,7 @@ reason = "core reset as the ring leaf of the reset tree, a clk register, synchro
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.held_index", "u_ring.held_data"]
-reason = "ring write held on the ring side while the request is high, captured on the rising edge of the synchronized request"
+reason = "ring write held on the ring side while the request is high, captured in the core while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"

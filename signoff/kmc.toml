@@ -2,7 +2,7 @@
 # kmc.toml : kmc sign-off configuration, release 1.0
 # ============================================================================
 
-include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
+include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml", "signoff/kmc.ring_node.toml"]
 design = "design.json"
 
 # The routed database is the final one. -D final=5_1_grt judges the logic

@@ -2,7 +2,7 @@
 # kmc_command_error.toml : sign-off of the command error ECO
 # ============================================================================
 
-include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
+include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml", "signoff/kmc.ring_node.toml"]
 
 # The patched copy of the sources (make command_error-src) and its own
 # synthesis with the flow's settings, which equivalence compares with the

@@ -2,7 +2,7 @@
 # kmc_launch_wait.toml : sign-off of the launch wait metal-only ECO
 # ============================================================================
 
-include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
+include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml", "signoff/kmc.ring_write.toml"]
 
 # The ECO's copy (make launch_wait-src): the base's two patches and the
 # ECO's own on the repository's sources, and its synthesis with the flow's

@@ -2,7 +2,7 @@
 # kmc_spare.toml : sign-off of the spare-cell base
 # ============================================================================
 
-include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
+include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml", "signoff/kmc.ring_write.toml"]
 
 # The base's copy (make spare-src): release 1.1's sources with the ring
 # write patch. -D

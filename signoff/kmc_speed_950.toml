@@ -2,7 +2,7 @@
 # kmc_speed_950.toml : sign-off of the 950 MHz speed grade
 # ============================================================================
 
-include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml"]
+include = ["signoff/kmc.limits.toml", "signoff/kmc.common.toml", "signoff/kmc.ring_node.toml"]
 
 # The grade's copy (make speed_950-src): release 1.1's sources with the
 # clk period at 1.052 ns in its design file and flow SDC.

@@ -170,6 +170,39 @@ proc lw_free { inst } {
   return 1
 }
 
+# Clusters of their own stand within the macro halo at a channel mouth or
+# the top edge, where the SRAM nets crowd M2 to M5. The detailed router
+# cannot route such a net again under M5 once it has been disturbed
+# (DRT-0255), so no spare is taken from them.
+set lw_halo [expr {round(4 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set lw_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend lw_macros [$inst getBBox]
+  }
+}
+
+set lw_crowded [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![regexp {^spare_(\d+)_} [$inst getName] all cluster] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $lw_macros {
+    if { [$box xMin] < [$macro xMax] + $lw_halo && [$box xMax] > [$macro xMin] - $lw_halo &&
+         [$box yMin] < [$macro yMax] + $lw_halo && [$box yMax] > [$macro yMin] - $lw_halo } {
+      dict set lw_crowded $cluster 1
+    }
+  }
+}
+puts "ECO: clusters in the macro halo, not used: [lsort -integer [dict keys $lw_crowded]]"
+
+proc lw_in_halo { inst } {
+  global lw_crowded
+  regexp {^spare_(\d+)_} [$inst getName] all cluster
+  return [dict exists $lw_crowded $cluster]
+}
+
 # The nearest free spare of a kind. A flop must be clocked from the wanted
 # port through the tree's buffers alone.
 set used {}
@@ -181,7 +214,7 @@ proc lw_take { kind point { clock "" } } {
     if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 } {
       continue
     }
-    if { ![lw_free $inst] } {
+    if { ![lw_free $inst] || [lw_in_halo $inst] } {
       continue
     }
     if { $clock ne "" && ([lw_clock_port $inst] ne $clock || [lw_high_wire [lw_net $inst QN]]) } {

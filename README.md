@@ -172,9 +172,10 @@ It runs `signoff run signoff/kmc.toml --only lock,design,bench,coverage,mutants`
 the same checks of the command error ECO on its patched copy
 (`signoff/kmc_command_error.toml`), of the grade's copy
 (`signoff/kmc_speed_950.toml`) and of the launch wait ECO's copy
-(`signoff/kmc_launch_wait.toml`), the period sweep of the grade's bench and
-its fault case, the fuzz-free dry runs of release 1.1's patch and of both
-patches in order with their fault cases, the copy path check and its fault
+(`signoff/kmc_launch_wait.toml`) and of the spare-cell base's copy
+(`signoff/kmc_spare.toml`), the period sweep of the grade's bench and
+its fault case, the fuzz-free dry runs of release 1.1's patch and of the
+three patches in order with their fault cases, the renaming's fault case, the copy path check and its fault
 case, the flow through placement for release 1.0, the grade and the
 spare-cell base side by side with `signoff --early`, the floorplan check
 and the stage check of the grade, `scripts/check_floorplan.py` on the
@@ -204,14 +205,16 @@ database. Other targets:
 | `make speed_950-signoff speed_950-checks` | `signoff run signoff/kmc_speed_950.toml`, the own checks on the grade's files with the latency compared with release 1.1's table, the stage check and the period sweep |
 | `make speed_950-sdc-check speed_950-sdc-check-faults` | The 1,052 ps period and the copy's constraints in every stage's SDC and log; and the check run on release 1.0's placement, which must fail |
 | `make speed_950-clock-faults` | A latency table 11 ps off, which the comparison must fail |
-| `make spare-src spare-copy-check` | The base's copy in `build/spare/src` (release 1.1's patch on the repository's sources, without fuzz), and the check that it names no other configuration's folder |
+| `make spare-src spare-copy-check` | The base's copy in `build/spare/src` (release 1.1's patch and `spare/ring_write.patch` on the repository's sources, without fuzz), and the check that it names no other configuration's folder |
+| `make spare-bench` | Bench, coverage and mutants of the base's copy, whose resets run holds the ring writes around core resets |
 | `make spare-place spare-early spare-flow-check` | The spare-cell base through placement in `build/spare/flow`, with its spare stage (`spare/spare_cells.tcl`), `signoff --early` and the floorplan check on it |
 | `make spare-check spare-check-faults` | Spares of a base database (`SPARE_ODB`, the final one by default) against the stage's listing, and reach and area; and six edited databases that must fail it |
 | `make spare` | The base's chain: routed database (variant `spare`), pre-repair timing, swap (`spare_vt`) and repair round (`spare_eco`), at 7 threads |
 | `make spare-signoff spare-checks` | `signoff run signoff/kmc_spare.toml`, the own checks on the base's files with the latency compared with release 1.1's table, and the spare check |
-| `make launch_wait-src launch_wait-bench` | The ECO's copy in `build/launch_wait/src` (release 1.1's patch, then `eco/launch_wait/launch_wait.patch`), and its bench, coverage and mutants |
-| `make launch_wait-copy-check-faults launch_wait-patch-check launch_wait-patch-check-faults` | A copy of release 1.1's copy, which the path check must fail; both patches in order on a fresh tree without fuzz, and with a changed context line, which must fail |
-| `make launch_wait-synth launch_wait` | Synthesis of the ECO's copy (variant `launch_wait` in `build/launch_wait/flow`), and the ECO script on the base's final database, connecting spares only and routing on M2 to M5 |
+| `make launch_wait-src launch_wait-bench` | The ECO's copy in `build/launch_wait/src` (the base's two patches, then `eco/launch_wait/launch_wait.patch`), and its bench, coverage and mutants |
+| `make launch_wait-copy-check-faults launch_wait-patch-check launch_wait-patch-check-faults` | A copy of release 1.1's copy, which the path check must fail; the three patches in order on a fresh tree without fuzz, and with a changed context line, which must fail |
+| `make launch_wait-synth launch_wait` | Synthesis of the ECO's copy (variant `launch_wait` in `build/launch_wait/flow`) with the status queue's registers given the base's names (`eco/launch_wait/register_names.py`), and the ECO script on the base's final database, connecting spares only, outside the clusters in the macro halo, and routing on M2 to M5 |
+| `make launch_wait-names-fault` | The renaming run on the base's own netlist, which has no wide rows and must fail |
 | `make launch_wait-signoff launch_wait-checks` | `signoff run signoff/kmc_launch_wait.toml`, and the own checks on the ECO's database |
 | `make spare-picture launch_wait-picture` | Pictures of the routed base with its clusters marked, and of the ECO with its spares and nets marked |
 | `scripts/path_classes.tcl` | Failing setup endpoints at SS grouped by start and end unit, with each class's worst path (usage in its header) |
@@ -260,7 +263,7 @@ first sign-off run, and the report then reads the database's SPEF.
 | `scripts/` | The project's own checks |
 | `eco/` | ECOs on a released database (release 1.0 and the spare-cell base): patch, script and make rules of each |
 | `grades/` | Speed grades of release 1.1: patch, ORFS configuration and make rules of each |
-| `spare/` | The spare-cell base: ORFS configuration, spare stage, copy and make rules |
+| `spare/` | The spare-cell base: ORFS configuration, ring write patch, spare stage, copy and make rules |
 | `signoff/` | Sign-off configurations (release 1.0, the command error ECO, the grade, the spare-cell base, the launch wait ECO, shared settings), locked limits, open items |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table, run records, pictures |
