@@ -1187,8 +1187,9 @@ placed database six ways, and the
 named part of the check must fail on each: a spare resized, removed,
 moved by two sites, or with an input moved off its tie (listing), a
 cluster removed that is the only one in reach of some register, and the
-``clk`` flops taken out of the clusters that hold ``ring_clk`` flops
-(reach).
+``clk`` flops taken out of the clusters that hold ``ring_clk`` flops and
+then of the clusters nearest the ring unit, until one of its ``clk``
+registers is out of reach (reach).
 
 13.4 Proof by a metal-only change
 ---------------------------------

@@ -109,3 +109,76 @@ Every own check on the ECO's database passed (scan shift of 9 chains and
 806 cycles, pin table, 20 of 20 targets, views) but the clock latency,
 which is the base's: ``clk`` +10.4 ps at SS and ``ring_clk`` +12.4,
 +11.0 and +10.1 ps at SS, TT and FF against release 1.1's.
+
+3. Runs lw_4 and lw_5 on the base of run spare_2
+================================================
+
+The base was built again with the ring write patch (``runs/spare.rst``,
+section 5), so the ECO ran on its new final database, with the copy made
+from the base's two patches and its own. Synthesis of the copy still
+writes the status queue as two rows of 64 bits. The netlist that
+equivalence reads now carries the base's names for it
+(``eco/launch_wait/register_names.py``), after which the register names
+of the two netlists differ only by the flag::
+
+   NAMES PASS: 128 status queue registers renamed to four rows of 32
+
+Run lw_4 took the command side's gates from ``spare_15``, the cluster of
+its own below the channel of bank 1, and the detailed route stopped::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_store/bank_data\[1620\]
+   in worker of routeBox ( 62130 110010 ) ( 66120 114000 ).
+
+The SRAM nets there run on M2 to M5 and the router may not leave them, so
+no spare is now taken from a cluster with a cell in the 4 um macro halo
+(``spare_14`` to ``spare_16``). A first try tested each cell alone, and
+the middle of ``spare_15`` lies outside both macros' halos, so the test
+is made by cluster. Run lw_5 took 14 gates from ``spare_0`` and
+``spare_9`` and the flop from ``spare_8``, 15.6 to 38.7 um from their
+logic, routed 31 nets again with no marker after the first route, and
+needed no spare buffer. Its sign-off (run with ``--record``) failed
+``crossings`` first, on the acknowledge's new source::
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring.write_done (clk)
+   to u_ring.u_write_ack_sync.stage1 (ring_clk)
+
+The acknowledge is now listed for each ring node in a file of its own
+(``signoff/kmc.ring_node.toml`` for releases 1.0 to 1.2.1,
+``signoff/kmc.ring_write.toml`` for the base and the ECO), and the run
+again gave::
+
+   PASS  equiv        7 of 7 items passed
+         registers: 5926 of 5926 registers' next states proved equal to the synthesised netlist
+   PASS  frozen       14 of 14 items passed
+   SIGNOFF PASS kmc_launch_wait: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The figures are listed below against run lw_3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lw_3 (base spare_1)
+     - lw_5 (base spare_2)
+   * - Spares used
+     - 15 gates, 1 flop, 4 clusters, within 17.1 um
+     - 14 gates, 1 flop, 3 clusters, within 38.7 um
+   * - Nets routed again
+     - 33
+     - 31
+   * - Setup SS / TT / FF (ps)
+     - +17.5 / +163.8 / +234.4
+     - +20.0 / +166.4 / +237.2
+   * - Hold SS / TT / FF (ps)
+     - +5.7 / +5.8 / +1.6
+     - +12.4 / +11.4 / +5.3
+   * - Equivalence
+     - FAIL, 95 registers
+     - PASS
+   * - Power, workload (mW, estimate)
+     - 61.17
+     - 61.01
+
+The own checks passed (scan shift of 9 chains and 805 cycles, four-state,
+pin table, views, the latency within 1.1 ps of release 1.1's) but for
+the SRAM lead at FF, -1.2 ps, which is the base's tree (``signoff/pending``).

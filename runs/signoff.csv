@@ -31,34 +31,34 @@ kmc_command_error,timed_endpoints,29390
 kmc_command_error,wire_length_um,707706
 kmc_launch_wait,bench_broadcasts_per_cycle,1
 kmc_launch_wait,broadcast_rate_mhz,850.34
-kmc_launch_wait,cell_area_um2,5977.48
+kmc_launch_wait,cell_area_um2,5932.86
 kmc_launch_wait,core_area_um2,69149.8
 kmc_launch_wait,die_area_um2,69741.4
 kmc_launch_wait,excepted_endpoints,812
 kmc_launch_wait,exceptions,6
-kmc_launch_wait,hold_slack_ns,0.001581
+kmc_launch_wait,hold_slack_ns,0.005306
 kmc_launch_wait,max_delays_ns,11.176
 kmc_launch_wait,period_ns,1.176
-kmc_launch_wait,power_mw,61.1702
-kmc_launch_wait,setup_slack_ns,0.017516
-kmc_launch_wait,synth_cells,39787
-kmc_launch_wait,timed_endpoints,29496
-kmc_launch_wait,wire_length_um,715639
+kmc_launch_wait,power_mw,61.0142
+kmc_launch_wait,setup_slack_ns,0.01996
+kmc_launch_wait,synth_cells,39306
+kmc_launch_wait,timed_endpoints,29468
+kmc_launch_wait,wire_length_um,702125
 kmc_spare,bench_broadcasts_per_cycle,1
 kmc_spare,broadcast_rate_mhz,850.34
-kmc_spare,cell_area_um2,5977.48
+kmc_spare,cell_area_um2,5932.86
 kmc_spare,core_area_um2,69149.8
 kmc_spare,die_area_um2,69741.4
 kmc_spare,excepted_endpoints,812
 kmc_spare,exceptions,6
-kmc_spare,hold_slack_ns,0.001485
+kmc_spare,hold_slack_ns,0.005392
 kmc_spare,max_delays_ns,11.176
 kmc_spare,period_ns,1.176
-kmc_spare,power_mw,61.1651
-kmc_spare,setup_slack_ns,0.020704
-kmc_spare,synth_cells,39346
-kmc_spare,timed_endpoints,29494
-kmc_spare,wire_length_um,715136
+kmc_spare,power_mw,61.0072
+kmc_spare,setup_slack_ns,0.024138
+kmc_spare,synth_cells,39407
+kmc_spare,timed_endpoints,29466
+kmc_spare,wire_length_um,701299
 kmc_speed_950,bench_broadcasts_per_cycle,1
 kmc_speed_950,broadcast_rate_mhz,950.57
 kmc_speed_950,cell_area_um2,5925.44

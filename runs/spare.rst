@@ -151,3 +151,108 @@ mutants. ``.ci/run`` on a clean clone of commit ``f360ebd`` with an empty
 HOME passed in 1,109 s with the machine otherwise idle, against the aim of
 1,200 s. An earlier clone passed in 1,520 s while a layout run and a
 sign-off ran beside it.
+
+5. Ring write patch (run spare_2)
+=================================
+
+The base was built again from synthesis with the ring write patch in its
+copy (``spare/ring_write.patch``), which holds a ring write across a core
+reset (KMC Specification, section 8.2), and with the ``clk`` trim aimed at
+323 ps (section 3). Release 1.1's node fails the resets run with the
+patch's cases and model, which the fault ``ring_write_old_node`` of the
+base's sign-off shows::
+
+   ring_write_old_node: caught by bench:run/test=resets: BENCH FAIL resets: 10 errors,
+   first: read of register 3c returned 00000000, expected 46...
+
+With the patch, the resets run passed at 1.000, 1.176 and 1.300 ns
+(``scripts/ring_sweep.sh`` on the copy). Of its 21 placed writes, the
+three whose byte 0 came before edge k were taken, waited through the
+reset and read back, and of the 18 from edge k to 12 ring cycles after
+edge m+2, 11 were refused::
+
+   ring write with byte 0 -1.05 ring cycles from edge k of a core reset
+   ring write with byte 0 1.40 ring cycles from edge   k of a core reset
+   ring write to 45 near a core reset   taken
+   ring write with byte 0 2.35 ring cycles from edge   k of a core reset
+   ring write to 47 near a core reset refused
+   ...
+   ring write with byte 0 2.22 ring cycles from edge m+2 of a core reset
+   ring write to 43 near a core reset   taken
+   17 ring writes near a core reset, 11 refused
+
+The first placement stopped in the spare stage::
+
+   [ERROR FLW-0953] Spares: no free row segment near 106.918 147.323.
+
+A register stood in the 10 um channel between the two macros of bank 2,
+which no allowed place reaches within 35 um and which is narrower than a
+cluster. A cluster of its own is now searched for up to 150 rows away,
+and the second placement passed with 17 clusters, three of them in the
+macro halo (below the channels of banks 1 and 2, and on the top edge for
+the first reset register)::
+
+   reach clk: 5632 registers, farthest 35.6 um from a cluster with clk flops
+   reach ring_clk: 253 registers, farthest 94.9 um from a cluster with ring_clk flops
+   spares: 17 clusters, 446 cells (38 flops), 56.2 um2, 0.95% of 5932.9 um2 in 46207 cells
+   SPARE PASS
+
+The tree stood at 328.5 ps on the placement estimate, under half a stage
+above the trim's 323 ps, so no root level came out. Both clocks' means
+landed inside release 1.1's window. Two clusters hold ``ring_clk``
+flops here against three in run spare_1, and the ``ring_clk`` mean came
+12.3 ps earlier at SS, but no run separated that cause from the new
+placement. The detailed route ended with no marker, and the repair
+round took the pre-repair miss of -21.3 ps at SS (11 endpoints) and 17
+slew pins to a clean sign-off. The figures are listed below against run
+spare_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spare_1
+     - spare_2
+   * - Clusters, spares, share of cell area
+     - 23, 604, 1.28%
+     - 17, 446, 0.95%
+   * - Setup SS / TT / FF (ps)
+     - +20.7 / +167.2 / +234.3
+     - +24.1 / +199.6 / +254.2
+   * - Hold SS / TT / FF (ps)
+     - +5.7 / +5.8 / +1.5
+     - +13.0 / +11.4 / +5.4
+   * - ``clk`` flops' mean SS / TT / FF (ps), shift from 1.1
+     - 320.4 / 236.1 / 188.2 (+10.3, +8.1, +7.2)
+     - 311.1 / 228.5 / 181.5 (+1.0, +0.5, +0.5)
+   * - ``ring_clk`` flops' mean SS / TT / FF (ps), shift from 1.1
+     - 145.3 / 110.8 / 91.3 (+12.3, +10.9, +10.0)
+     - 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7)
+   * - Insertion SS / TT / FF (ps)
+     - 341.4 / 250.9 / 204.9
+     - 336.8 / 248.0 / 197.6
+   * - Core skew SS / TT / FF (ps)
+     - 53.3 / 33.0 / 30.2
+     - 48.7 / 34.0 / 27.7
+   * - SRAM lead SS / TT / FF (ps)
+     - 29.2 / 16.0 / 8.9
+     - 7.3 / 1.6 / **-1.2**
+   * - Placed cells, hold buffer area, SLVT share
+     - 46,877, 4.99%, 17.1%
+     - 46,207, 4.38%, 15.0%
+   * - Power at the workload (mW, estimate), static drop
+     - 61.17, 1.56%
+     - 61.01, 1.56%
+
+Its sign-off (run with ``--record``) gave::
+
+   PASS  faults       1 of 1 items passed
+   SIGNOFF PASS kmc_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks missed one target: the SRAM lead at FF is -1.2 ps against
+0 to 35 ps. The balance aims the SRAM groups 22 ps ahead of the flops'
+mean on the placement estimate, which landed 29.2 ps at SS in run spare_1
+and 7.3 ps in this run, with the flops 9 ps earlier here and the banks 13
+ps later. The miss stands in ``signoff/pending``, since a larger aim needs
+the tree and the chain again. The spare check, the stage check and the
+other own checks are listed in the README's targets table.

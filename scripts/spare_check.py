@@ -232,11 +232,36 @@ if args.inject:
             if cluster == doomed:
                 odb.dbInst_destroy(inst)
     elif args.inject == "ring_clk_flops":
+        # The clk flops of the ring clusters go first. Where other clusters
+        # still reach every clk register of the ring unit, the nearest of
+        # them loses its clk flops too, until one such register is left
+        # out, so that the database breaks the rule on any placement.
         clusters = cluster_table(ordered)
-        doomed = [inst for cluster, kind, inst in ordered
-                  if kind.startswith("flop") and "ring_clk" in clusters[cluster]["clocks"]
-                  and clock_port(inst.findITerm("CLK").getNet()) == "clk"]
-        for inst in doomed:
+        ring_registers = [(x, y) for inst, clock, (x, y) in registers()
+                          if clock == "clk" and inst.getName().startswith("u_ring/")]
+        limit = reach.get("clk", 0) * dbu
+
+        def clk_flops(chosen):
+            return [(cluster, inst) for cluster, kind, inst in ordered
+                    if cluster in chosen and kind.startswith("flop")
+                    and clock_port(inst.findITerm("CLK").getNet()) == "clk"]
+
+        def uncovered(chosen):
+            left = [entry for cluster, entry in clusters.items()
+                    if "clk" in entry["clocks"] and cluster not in chosen]
+            return any(all(abs(x - e["center"][0]) + abs(y - e["center"][1]) > limit for e in left)
+                       for x, y in ring_registers)
+
+        chosen = {cluster for cluster, entry in clusters.items() if "ring_clk" in entry["clocks"]}
+        while not uncovered(chosen):
+            x = sum(point[0] for point in ring_registers) / len(ring_registers)
+            y = sum(point[1] for point in ring_registers) / len(ring_registers)
+            rest = sorted((abs(x - entry["center"][0]) + abs(y - entry["center"][1]), cluster)
+                          for cluster, entry in clusters.items()
+                          if "clk" in entry["clocks"] and cluster not in chosen)
+            chosen.add(rest[0][1])
+        print("removing the clk flops of clusters %s" % " ".join("spare_%d" % c for c in sorted(chosen)))
+        for cluster, inst in clk_flops(chosen):
             odb.dbInst_destroy(inst)
     else:
         sys.exit("unknown fault %s" % args.inject)
