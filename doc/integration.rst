@@ -434,10 +434,12 @@ M2 to M5 there, so a metal-only fix takes no cell from them.
      - 26
      - 2 ``clk``
 
-The spares cost the figures below on the base of run spare_1 (sign-off's
-power on the workload at 850 MHz, an estimate, and the clock report). A
-spare gate's inputs are tied, so nearly all of the spares' power is the
-clock power of their flops.
+The spares cost the figures below on the base of run spare_2 (the spare
+check and the clock report). A spare gate's inputs are tied, so nearly
+all of the spares' power is the clock power of their flops. Their power
+was not measured apart on this base. On the base of run spare_1, 604
+spares with 52 flops drew 50.4 uW of the block's 61.2 mW at the workload
+(an estimate).
 
 .. list-table::
    :header-rows: 1
@@ -445,25 +447,17 @@ clock power of their flops.
    * - Item
      - Figure
    * - Cells, area
-     - 604 cells, 76.3 um2, 1.28% of the standard-cell area
-   * - Power at the workload
-     - 50.4 uW, 0.08% of the block's 61.2 mW
-   * - Leakage
-     - 0.56 uW, 0.03% of the block's 2.18 mW
-   * - Clock power
-     - 49.8 uW in the spare flops, 1.7% of the block's 2.89 mW
+     - 446 cells, 56.2 um2, 0.95% of the standard-cell area
    * - ``clk`` sinks
-     - 46 flops added, 5,678 in all
+     - 34 flops added, 5,666 flops in all
    * - ``ring_clk`` sinks
-     - 6 flops added, 259 in all
+     - 4 flops added, 257 in all
 
-The base's clock latency from run spare_1 (sign-off's extraction,
-``runs/spare_1_clock_groups.csv``) is listed below beside release 1.1's.
-The ``clk`` flops' mean at SS and the ``ring_clk`` flops' mean at SS and
-TT stand more than 10 ps after release 1.1's, so the base does not yet
-meet the latency that a die balanced for release 1.1 expects (README,
-Status). A top that takes the base must allow for the shift below in its
-hold check at the block's ports.
+The base's clock latency from run spare_2 (sign-off's extraction,
+``runs/spare_2_clock_groups.csv``) is listed below beside release 1.1's.
+Every flops' mean stands within 1.1 ps of release 1.1's, so a die balanced
+for release 1.1 takes the base. A top must still allow for the shift
+below in its hold check at the block's ports.
 
 .. list-table::
    :header-rows: 1
@@ -475,31 +469,32 @@ hold check at the block's ports.
      - ``ring_clk`` flops' mean (ps)
      - Shift from 1.1 (ps)
    * - SS
-     - 320.4
-     - +10.3
-     - 341.4
-     - 145.3
-     - +12.3
+     - 311.1
+     - +1.0
+     - 336.8
+     - 133.0
+     - +0.0
    * - TT
-     - 236.1
-     - +8.1
-     - 250.9
-     - 110.8
-     - +10.9
+     - 228.5
+     - +0.5
+     - 248.0
+     - 99.4
+     - -0.5
    * - FF
-     - 188.2
-     - +7.2
-     - 204.9
-     - 91.3
-     - +10.0
+     - 181.5
+     - +0.5
+     - 197.6
+     - 80.6
+     - -0.7
 
-The base's worst setup at SS is +20.7 ps and its worst hold +1.5 ps at FF
-(+5.8 TT, +5.7 SS), on ``cmd_in_data[25]`` into the command buffer, which
-leaves less than the 4 to 6 ps that flat timing at a top can take (section
-3). Its static IR drop is 1.56%. Its chains are stitched on its own
-placement with the spare flops in them: chains 0 and 4 hold 709 flops,
-chains 1 to 3 and 5 to 7 hold 710 and chain 8 holds 259 on ``ring_clk``,
-so a shift takes 806 cycles.
+The SRAM clock pins of the base stand 1.2 ps after the flops' mean at FF
+(7.3 ps ahead at SS), outside the 0 to 35 ps lead of the KMC
+Specification, section 10, so hold at the SRAM inputs rests on the hold
+buffers there (README, Status). The base's worst setup at SS is +24.1 ps
+and its worst hold +5.4 ps at FF (+11.4 TT, +13.0 SS). Its static IR drop
+is 1.56%. Its chains are stitched on its own placement with the spare
+flops in them: chains 3 and 7 hold 709 flops, the other ``clk`` chains
+708 and chain 8 holds 257 on ``ring_clk``, so a shift takes 805 cycles.
 
 Release 1.3.1 changes only the wiring up to M5 and the vias V1 to V4 of
 the base: a die built for release 1.3 keeps every front-end mask, M1 and every
@@ -508,6 +503,6 @@ outline, pins, LEF abstract, chains, chain table and shift length are the
 base's, and its clock tree is the base's cell for cell. Its netlist,
 timing views and SPEF are its own (``make launch_wait-checks`` in
 ``build/launch_wait/views``). The ECO took the spares listed in the KMC
-Launch Wait ECO, section 3, so clusters ``spare_0``, ``spare_1``,
-``spare_9`` and ``spare_17`` are partly used and a later fix takes its
-cells from the rest.
+Launch Wait ECO, section 3, so clusters ``spare_0``, ``spare_8`` and
+``spare_9`` are partly used and a later fix takes its cells from the
+rest.

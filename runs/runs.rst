@@ -503,7 +503,38 @@ cells. The runs are listed below.
      - not run
      - 0 router markers; deck, LVS and routing check passed
      - 5,977
-     - 2026-12-24, this head
+     - 2026-12-24, 8461714
+   * - spare_2
+     - base with the ring write patch, from synthesis through the repair
+       round; full sign-off PASS, own checks met but the SRAM lead at FF
+       (-1.2 ps); both clocks' means within 1.1 ps of release 1.1's
+     - +24.1
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,933
+     - 2026-12-24, 9a44eef to 6a98cd6
+   * - lw_4
+     - launch wait ECO on spare_2 with spares from a cluster in the macro
+       halo; the detailed route stopped (DRT-0255)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - 5,933
+     - 2026-12-24, 9a44eef
+   * - lw_5
+     - launch wait ECO on spare_2, no spare from the macro halo; full
+       sign-off PASS after the acknowledge's crossing was listed
+     - +20.0
+     - 0
+     - +5.3 (FF)
+     - not run
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,933
+     - 2026-12-24, 35e2e7e
 
 2. Records
 ==========
@@ -610,8 +641,11 @@ Each run that decided something has a record of its own, listed below.
      - The spare-cell base: the spare stage's five placements, the routed
        base signed off, and its clock latency over release 1.1's window,
        with a trim target tried at global route (runs spare_place_1 to 5,
-       spare_1, spare_t2)
+       spare_1, spare_t2); the base again with the ring write patch, both
+       means inside the window and the SRAM lead at FF open (run spare_2)
    * - ``launch_wait.rst``
      - The launch wait ECO made from spares on M2 to M5: the detailed
        router is held to M5 by its own layer range, and a port is tapped
-       through a spare buffer (runs lw_1 to lw_3)
+       through a spare buffer (runs lw_1 to lw_3); on the new base no
+       spare comes from the macro halo, the status queue's names pair,
+       and the ECO is signed off (runs lw_4, lw_5)

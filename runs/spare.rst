@@ -239,7 +239,7 @@ spare_1.
      - 7.3 / 1.6 / **-1.2**
    * - Placed cells, hold buffer area, SLVT share
      - 46,877, 4.99%, 17.1%
-     - 46,207, 4.38%, 15.0%
+     - 46,207, 4.39%, 15.5%
    * - Power at the workload (mW, estimate), static drop
      - 61.17, 1.56%
      - 61.01, 1.56%

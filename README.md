@@ -8,11 +8,11 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 with an L-shaped outline, instanced eight times on the
 die.
 
-![Routed layout of the launch wait ECO on the spare-cell base](runs/lw_3.png)
+![Routed layout of the launch wait ECO on the spare-cell base](runs/lw_5.png)
 
 The routed layout of the launch wait ECO on the spare-cell base (run
-`lw_3`, signal layers M2 to M7 of its final GDS) is shown above, with the
-23 spare clusters outlined in cyan, the spares that the ECO connected in
+`lw_5`, signal layers M2 to M7 of its final GDS) is shown above, with the
+17 spare clusters outlined in cyan, the spares that the ECO connected in
 red and the extent of each net it routed again in white. The SRAM banks
 stand in the two arms and the corner square, and the notch (top right),
 which holds the stream buffer block, is empty.
@@ -28,8 +28,8 @@ built and judged it. The releases are listed below.
 | 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
-| 1.3 candidate, base `spare` | this head | 1.1's, built anew with 23 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS; own clock latency check misses (Status); not released | `spare_1` |
-| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | see Targets; not released | `lw_3` |
+| 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS; own SRAM lead check misses at FF (Status); not released | `spare_2` |
+| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | SIGNOFF PASS; the base's SRAM lead (Status); not released | `lw_5` |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
@@ -45,13 +45,20 @@ unchanged. Run `clean_17` signed off all three configurations from one
 clean checkout with every own check passing, and the three release bars
 (`signoff run ... --release`) passed on the same clone.
 
-Release 1.3 is the base for the next mask set: release 1.1's function
-implemented again from synthesis with spare cells placed among the logic
-(KMC Specification, section 13). Release 1.3.1 proves the spare plan by a
-change of metal alone on the base's routed database (KMC Launch Wait ECO).
-Neither is released. Their figures come from runs `spare_1` and `lw_3`,
-built in one work folder from this head's scripts, not from one clean
-checkout, and the base misses its clock latency window (Status).
+Release 1.3 is the base for the next mask set: release 1.1's function,
+with ring writes held across a core reset, implemented again from
+synthesis with spare cells placed among the logic (KMC Specification,
+section 13). A ring write that reaches the core during a core reset is
+answered as taken and lost by releases 1.0 to 1.2.1. From release 1.3 it
+is refused, or written once after the reset (KMC Interface, sections 7.4
+and 9), by the ring write patch of the base's copy
+(`spare/ring_write.patch`). Release 1.3.1 proves the spare plan by a
+change of metal alone on the base's routed database (KMC Launch Wait
+ECO), and carries the same ring node. Neither is released. Their figures
+come from runs `spare_2` and `lw_5`, built in one work folder from this
+head's scripts, not from one clean checkout, and the base misses its
+SRAM lead at FF by 1.2 ps (Status). No script or patch of an earlier
+ECO was made unnecessary by the new layout.
 
 ## Targets
 
@@ -59,7 +66,7 @@ The targets of the requirements are listed below for release 1.1, the
 grade, the spare-cell base and its ECO. Release 1.1's figures are from run
 `command_error_3`, which `clean_14` repeated, the grade's from run
 `clean_16`, which `clean_17` repeated to the recorded digits, the base's
-from run `spare_1` and the ECO's from run `lw_3`. The base and the ECO were
+from run `spare_2` and the ECO's from run `lw_5`. The base and the ECO were
 built and judged in one work folder from this head's scripts, not from a
 clean checkout.
 
@@ -68,28 +75,28 @@ clean checkout.
 | `clk` period | 1.176 ns; grade 1.052 ns | 1.176 ns | 1.052 ns | 1.176 ns | 1.176 ns |
 | Throughput | 1 broadcast per cycle | 1.000, 850 M/s (bench) | 1.000, 950.6 M/s (bench at 1.052 ns) | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
 | Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | 6 cycles (same RTL) | 6 cycles (same RTL) | 6 cycles (same RTL) |
-| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +20.7 ps SS, +167.2 TT, +234.3 FF | +17.5 ps SS, +163.8 TT, +234.4 FF |
-| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +5.7 ps SS, +5.8 TT, +1.5 FF | +5.7 ps SS, +5.8 TT, +1.6 FF |
+| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +24.1 ps SS, +199.6 TT, +254.2 FF | +20.0 ps SS, +166.4 TT, +237.2 FF |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +13.0 ps SS, +11.4 TT, +5.4 FF | +12.4 ps SS, +11.4 TT, +5.3 FF |
 | Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass | pass | pass |
 | DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same | the same | the same |
 | Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | 1.56% |
-| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.17 mW at 850 MHz (estimate) | 61.17 mW at 850 MHz (estimate) |
+| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.01 mW at 850 MHz (estimate) | 61.01 mW at 850 MHz (estimate) |
 | Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) | equal (pin-check, frozen check against 1.1's database) | equal to the base's (frozen check) |
-| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,877, spares included | 46,877, equal to the base's |
-| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 341.4 SS, 250.9 TT, 204.9 FF | 341.4 SS, 251.0 TT, 204.9 FF (the base's tree) |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 53.3 SS, 33.0 TT, 30.2 FF | 53.3 SS, 33.0 TT, 30.2 FF |
-| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 29.2, 21.0, 3.1 | the base's tree (frozen) |
-| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 320.4 / 236.1 / 188.2 (**+10.3**, +8.1, +7.2), missed at SS | 320.5 / 236.2 / 188.3 (**+10.4**, +8.2, +7.3), missed at SS |
-| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 145.3 / 110.8 / 91.3 (**+12.3**, **+10.9**, +10.0), missed at SS and TT | 145.4 / 110.9 / 91.4 (**+12.4**, **+11.0**, **+10.1**), missed |
-| Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.99% | the base's (no cell added) |
-| SLVT share | at most 32% of cells | 17.0% | 18.6% | 17.1% | the base's |
-| Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles | 9 chains (709 and 710 flops, 259 on ring_clk), 806 cycles | the base's chains, 806 cycles |
+| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,207, spares included | 46,207, equal to the base's |
+| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 336.8 SS, 248.0 TT, 197.6 FF | 337.0 SS, 248.1 TT, 197.7 FF (the base's tree) |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 48.7 SS, 34.0 TT, 27.7 FF | 48.7 SS, 34.2 TT, 27.8 FF |
+| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 7.3, 25.7, 6.7; lead **-1.2** at FF, missed | the base's tree (frozen) |
+| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 311.1 / 228.5 / 181.5 (+1.0, +0.5, +0.5) | 311.2 / 228.5 / 181.5 (+1.1, +0.5, +0.5) |
+| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) |
+| Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.39% | the base's (no cell added) |
+| SLVT share | at most 32% of cells | 17.0% | 18.6% | 15.5% | the base's |
+| Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles | 9 chains (708 and 709 flops, 257 on ring_clk), 805 cycles | the base's chains, 805 cycles |
 | Four-state run, outputs after reset | none unknown | pass | pass | pass (RTL, no spares in it) | pass (RTL) |
 | Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) | pass | pass |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 | pass (release 1.1's bench); 100%, 100%; 28 of 30, 20 of 20 | pass, 13 runs; 100%, 100%; 28 of 30, 20 of 20 |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 | pass, 8 runs, the resets run with 21 ring writes around core resets; 100%, 100%; 28 of 30, 20 of 20 | pass, 9 runs; 100%, 100%; 28 of 30, 20 of 20 |
 | Gate simulation | every run on both netlists | pass | pass (run `clean_17`) | pass | pass (18 of 18) |
-| Equivalence with the synthesized netlist | proved | pass | pass | pass | **FAIL**: the status queue's registers pair wrongly by name; `rtl` check against the RTL passes |
-| Spare cells | at most 2% of cell area; every register within reach of a cluster of its clock | - | - | 23 clusters, 604 cells, 1.28%; farthest register 34.8 um (clk, reach 40), 95.5 um (ring_clk, reach 100) | 15 gates and 1 flop of clusters 0, 1, 9 and 17 used, within 17.1 um |
+| Equivalence with the synthesized netlist | proved | pass | pass | pass | pass (5,926 registers, status queue under the base's names) |
+| Spare cells | at most 2% of cell area; every register within reach of a cluster of its clock | - | - | 17 clusters, 446 cells, 0.95%; farthest register 35.6 um (clk, reach 40), 94.9 um (ring_clk, reach 100) | 14 gates and 1 flop of clusters 0, 8 and 9 used, within 38.7 um |
 | Layers changed | ECO: none from V5 up, no front-end layer | - | - | new mask set | M2 to M5 and V1 to V4; nothing from V5 up, no cell (frozen check) |
 
 Figures on a path through an SRAM rest on its typical-only view, so
@@ -103,43 +110,43 @@ of the three configurations.
 
 The figures in this file come from the runs named with them. Releases
 1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`. The
-spare-cell base and its ECO were built at this head from its scripts
-(runs `spare_1` and `lw_3`).
+spare-cell base and its ECO were built from the scripts of commits
+`9a44eef` to `6a98cd6` (runs `spare_2` and `lw_5`), which this head
+keeps; the later commits change documents and checks only.
 
-Closed for the spare-cell base (release 1.3 candidate): its own copy and
-configuration, the spare stage and its checks (23 clusters, 604 cells,
-1.28% of cell area, every register in reach, all 604 spares unchanged at
-every saved stage, six fault cases failing as they must), the routed base
-with SIGNOFF PASS of `kmc_spare` (29 groups), every own check but the
-clock latency, the review (KMC Design Review, section 6), and CI with the
-base through placement and the ECO's bench, coverage, mutants, copy and
-patch checks (a clean clone of commit `f360ebd` passed `.ci/run` with an
-empty HOME in 1,109 s, and an earlier one in 1,520 s while a layout run
-and a sign-off shared the machine).
+Closed for the spare-cell base (release 1.3 candidate): its own copy with
+release 1.1's patch and the ring write patch, which refuses a ring write
+while the core is in reset and writes a taken one once after it; the
+resets run's 21 writes around 400-edge resets, which fail on release
+1.1's node (fault `ring_write_old_node`, 10 errors) and pass with the
+patch at 1.000, 1.176 and 1.300 ns; the spare stage and its checks (17
+clusters, 446 cells, 0.95% of cell area, every register in reach, every
+spare unchanged at every saved stage, six fault cases failing as they
+must); SIGNOFF PASS of `kmc_spare` (30 groups); both clocks' flops' means
+within 1.1 ps of release 1.1's at every corner; every own check but the
+SRAM lead at FF.
 
 Closed for the launch wait ECO (release 1.3.1 candidate): the RTL, model
-and bench patch (bench 13 of 13, coverage 100%, mutants 28 of 30 and 20
-of 20, the fault without bit 19 caught), and the change made from spares
-alone on M2 to M5 with the frozen check clean on every cell, the fill, the
-clock tree and every layer from V5 up.
+and bench patch on the base's copy (bench, coverage 100%, mutants 28 of
+30 and 20 of 20, the fault without bit 19 caught); the change made from
+14 gates and one flop on M2 to M5, with the frozen check clean on every
+cell, the fill, the clock tree and every layer from V5 up; equivalence
+with its synthesized netlist (5,926 registers); SIGNOFF PASS of
+`kmc_launch_wait` (30 groups); every own check but the base's SRAM lead.
 
 Open, in `signoff/pending`:
 
-- The base's clock latency: the `clk` flops' mean stands 10.3 ps after
-  release 1.1's at SS and the `ring_clk` mean 12.3 and 10.9 ps after it at
-  SS and TT, against a window of 10 ps. One attempt was made. A trim
-  target of 323 ps took one root level out at global route (run
-  `spare_t2`) and was not carried through the chain, and the `ring_clk`
-  tree has no trim (`runs/spare.rst`, section 3).
-- The ECO's equivalence with its synthesized netlist fails on the status
-  queue, whose 128 registers that synthesis names in two rows of 64 bits
-  and the base's netlist in four rows of 32. Sign-off's `rtl` check proves
-  the final netlist against the RTL, but the ECO is not signed off.
-- The base's hold at FF is +1.5 ps (ECO +1.6 ps), under the 4 to 6 ps that
-  flat timing at a top can take (KMC Integration Notes, section 7).
+- The SRAM lead of the base at FF is -1.2 ps against 0 to 35 ps (7.3 ps
+  at SS, 1.6 at TT), and the ECO keeps that tree. The core skew and hold
+  are met. A larger aim of the tree's SRAM balance needs the base's chain
+  and the ECO again (`runs/spare.rst`, section 5).
+
+Open without a pending row:
+
 - Neither the base nor the ECO was built by `make signoff` from a clean
-  checkout, and no release bar was run on them. `make signoff` now builds
-  and judges all five configurations, the base's chain after the grade's.
+  checkout, and no release bar was run on them. `make signoff` builds and
+  judges all five configurations, the base's chain after the grade's. The
+  head's `.ci/run` was run on a clean clone (`runs/spare.rst`, section 4).
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
