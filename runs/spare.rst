@@ -150,7 +150,9 @@ latency stays open (``signoff/pending``).
 mutants. ``.ci/run`` on a clean clone of commit ``f360ebd`` with an empty
 HOME passed in 1,109 s with the machine otherwise idle, against the aim of
 1,200 s. An earlier clone passed in 1,520 s while a layout run and a
-sign-off ran beside it.
+sign-off ran beside it. With the base's bench and the renaming's fault
+case added, a clean clone of commit ``6a98cd6`` passed in 1,029 s, with
+the machine otherwise idle.
 
 5. Ring write patch (run spare_2)
 =================================

@@ -146,7 +146,8 @@ Open without a pending row:
 - Neither the base nor the ECO was built by `make signoff` from a clean
   checkout, and no release bar was run on them. `make signoff` builds and
   judges all five configurations, the base's chain after the grade's. The
-  head's `.ci/run` was run on a clean clone (`runs/spare.rst`, section 4).
+  `.ci/run` passed on a clean clone of commit `6a98cd6` with an empty
+  HOME in 1,029 s (`runs/spare.rst`, section 4).
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
