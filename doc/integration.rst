@@ -179,12 +179,12 @@ One edge of ``rst`` is a complete reset. After power-up the valid and ready
 outputs are defined from the first edge of ``rst`` and every ``clk`` output
 from the third. After scan shift, ``rst`` must be held for at least three
 ``clk`` edges after ``scan_en`` falls. After power-up and after scan shift,
-``ring_rst`` must also be held high for at least one ``ring_clk`` edge
-before the ring is used, and ``ring_out_valid`` is defined from that edge.
-Reads of 0x80 to 0x84 return defined values from one refresh bound (KMC
-Interface, section 7.4) after both resets. Scan has nine chains: chains 0 to
-7 on ``clk`` and chain 8 on ``ring_clk``. In shift mode ``scan_en`` is 1 and
-both clocks run at 100 MHz.
+``ring_rst`` must be sampled high at a ``ring_clk`` edge before the last
+``clk`` edge at which ``rst`` is sampled high, and ``ring_out_valid`` is
+defined from that edge. Reads of 0x80 to 0x84 return defined values from
+one refresh bound (KMC Interface, section 7.4) after both resets. Scan has
+nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``. In shift
+mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
 5. Power
 ========

@@ -470,12 +470,13 @@ this node whose write arrives while the previous write is still crossing,
 or while the node sees the core in reset (bit 31 of the status word), is
 refused, and its response has bit 0 of byte 0 set. The decision is made at
 byte 0. A write that is not refused is written into its register exactly
-once, after the core reset when one comes between (section 9). Writes to
-one node whose first bytes are at least 12 ring cycles apart are never
-refused, except that a write whose byte 0 arrives from edge k of a core
-reset to 8 ring cycles after its edge m+2 can be refused. A write to an address of 0x80 or above does not
-cross to the core, and it never counts as the previous write in these
-rules.
+once, after the core reset when one comes between, unless a ring reset cuts
+it before the core takes it (section 9). Writes to one node whose first
+bytes are at least 12 ring cycles apart are never refused, except that a
+write whose byte 0 arrives from edge k of a core reset to 8 ring cycles
+after its edge m+2 can be refused. A write to an address of 0x80 or above
+does not cross to the core, and it never counts as the previous write in
+these rules.
 
 Ring reads never wait on the core. The core copies the status word and the
 four counters in turn into shadow registers on the ring side, and a read
@@ -559,12 +560,16 @@ A command transferred at edge k-1 or earlier may complete its action in
 cycles k and k+1 (for example the write of a microcode half that was
 accepted before edge k) or be cut by the reset at edge k+2. The microcode
 store keeps its contents. From power-up, ``cmd_in_ready``,
-``cmd_out_valid`` and both ``bcastN_valid`` are defined from edge k, and the
-broadcast bits from edge k+2. After power-up and after scan shift,
-``ring_rst`` must also be held high for at least one ``ring_clk`` edge
-before the ring is used, and ``ring_out_valid`` is defined from that edge.
-Reads of 0x80 to 0x84 return defined values from one refresh bound after
-both resets.
+``cmd_out_valid`` and both ``bcastN_valid`` are defined from edge k, and
+the broadcast bits from edge k+2. After power-up and after scan shift,
+``ring_rst`` must be sampled high at a ``ring_clk`` edge before the last
+``clk`` edge at which ``rst`` is sampled high, and ``ring_out_valid`` is
+defined from that edge. The ring node holds a ring write's request and data
+in ``ring_clk`` registers that only ``ring_rst`` clears, and the core takes
+a request that it finds when its reset ends, so a request left by power-up
+or by a scan pattern would otherwise be written into a register. Reads of
+0x80 to 0x84 return defined values from one refresh bound after both
+resets.
 
 The ring node keeps forwarding packets during a core reset. Ring writes for
 this node are refused while bit 31 of the status word is set. A write taken

@@ -593,10 +593,11 @@ The reset tree is in the chains, so after shift its registers hold pattern
 data and the units can leave reset on different edges. ``rst`` must
 therefore be held high for at least three ``clk`` edges after ``scan_en``
 falls, and the ``clk`` outputs are defined from the third edge. After
-power-up and after scan shift, ``ring_rst`` must also be held high for at
-least one ``ring_clk`` edge before the ring is used, and ``ring_out_valid``
-is defined from that edge. Reads of 0x80 to 0x84 return defined values from
-one refresh bound (KMC Interface, section 7.4) after both resets.
+power-up and after scan shift, ``ring_rst`` must be sampled high at a
+``ring_clk`` edge before the last ``clk`` edge at which ``rst`` is sampled
+high, and ``ring_out_valid`` is defined from that edge. Reads of 0x80 to
+0x84 return defined values from one refresh bound (KMC Interface, section
+7.4) after both resets.
 
 9. Floorplan
 ============
