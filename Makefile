@@ -185,8 +185,8 @@ OWN_VIEWS   ?= build/kmc/views
 OWN_WORK    ?= build/kmc/checks
 OWN_GDS      = $(patsubst %.odb,%.gds,$(abspath $(OWN_ODB)))
 
-# The whole sign-off run: release 1.0's chain beside the chains of the 950
-# MHz grade and the spare-cell base, which run one after the other, then
+# The whole sign-off run: release 1.0's chain beside the chains of the
+# spare-cell base and the 950 MHz grade, which run one after the other, then
 # release 1.0's sign-off, whose parasitics the command error ECO reads.
 # Release 1.0's own checks run beside the ECO's build, and the ECO's
 # sign-off and own checks beside the grade's, whose frozen check starts
@@ -231,7 +231,7 @@ signoff-spare:
 	$(MAKE) --no-print-directory -j1 launch_wait-checks || echo "launch_wait own checks" >> $(SIGNOFF_FAILS)
 
 # The chains share no folder, and each pins its own thread counts. Each
-# runs its stages one at a time, and the base's follows the grade's in
+# runs its stages one at a time, and the grade's follows the base's in
 # the second slot, so that no more threads run than the machine has.
 signoff-chains:
 	$(MAKE) --no-print-directory --output-sync=line -j2 release-chain later-chains
@@ -240,8 +240,8 @@ release-chain:
 	$(MAKE) --no-print-directory -j1 $(FINAL_RESULTS)/6_final.gds
 
 later-chains:
-	$(MAKE) --no-print-directory -j1 speed_950 || echo "speed_950 chain" >> $(SIGNOFF_FAILS)
 	$(MAKE) --no-print-directory -j1 spare || echo "spare chain" >> $(SIGNOFF_FAILS)
+	$(MAKE) --no-print-directory -j1 speed_950 || echo "speed_950 chain" >> $(SIGNOFF_FAILS)
 
 OWN_CHECKS = views scan-sim four-state clock-report pin-check targets view-check
 own-checks:

@@ -414,6 +414,165 @@ proc kmc_balance { kinds passes } {
 }
 
 # ----------------------------------------------------------------------------
+# Anchored bank balance (KMC_SRAM_LEAD_PS)
+# ----------------------------------------------------------------------------
+
+# The balance above measures each bank's early side against the banks' own
+# mean, which rises with every delay buffer it adds, and treats a late bank
+# on its first pass only. On the spare-cell base's tree (run spare_2) it
+# added 11 delay buffers in six passes without settling, each about 30 ps
+# at SS where it counts on 12, and left every bank after the flops' mean
+# (lead -9.4 ps at SS on the placement estimate, against its aim of 22).
+# A configuration that names KMC_SRAM_LEAD_PS balances each bank against
+# one goal instead: the flops' mean at SS less that lead. A bank later
+# than the goal by more than kmc_balance_tol first loses a delay buffer
+# ahead of its gate where that buffer's delay is under twice its error,
+# and otherwise its SRAM pins' drivers go up a size; an earlier bank's
+# drivers go down a size, or it gets a delay buffer where it is early by
+# more than half of one. A bank that would reverse its last move keeps
+# the better of the two, so a bank never oscillates between two sizes.
+# The delay buffers that the builder leaves ahead of a gate are not
+# touched: only those named clkbalance_sram_*.
+set ::kmc_sram_delay_ps 30.0
+
+# Delay buffer ahead of a bank gate that this balance may take out, or NULL
+proc kmc_sram_delay_ahead { input } {
+  set driver [kmc_driver [$input getNet]]
+  if { $driver == "NULL" } {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if { ![string match *clkbalance_sram_* [$inst getName]] ||
+       [llength [[$input getNet] getITerms]] != 2 } {
+    return NULL
+  }
+  return $inst
+}
+
+# A buffer's own delay at SS (ps)
+proc kmc_cell_delay { inst } {
+  set in  [kmc_slow_arrival [sta::find_pin [$inst getName]/A]]
+  set out [kmc_slow_arrival [sta::find_pin [$inst getName]/Y]]
+  if { $in == "" || $out == "" } {
+    return ""
+  }
+  return [expr {$out - $in}]
+}
+
+proc kmc_sram_drivers { input } {
+  set drivers {}
+  foreach sink [kmc_sinks [[[$input getInst] findITerm GCLK] getNet]] {
+    lappend drivers [[kmc_driver [$sink getNet]] getInst]
+  }
+  return [lsort -unique $drivers]
+}
+
+# One size step on every SRAM pin driver of a bank; 0 if none can move
+proc kmc_sram_resize { input step } {
+  set resized 0
+  foreach driver [kmc_sram_drivers $input] {
+    set size [expr {[lsearch $::kmc_leaf_sizes [[$driver getMaster] getName]] + $step}]
+    if { $size >= 0 && $size < [llength $::kmc_leaf_sizes] } {
+      replace_cell [$driver getName] [lindex $::kmc_leaf_sizes $size]
+      incr resized
+    }
+  }
+  return $resized
+}
+
+proc kmc_balance_sram_anchored { lead passes } {
+  global kmc_balance_tol kmc_sram_delay_ps
+  set block [ord::get_db_block]
+  set groups {}
+  set flops {}
+  foreach group [kmc_groups $block] {
+    if { [lindex $group 1] == "sram" } {
+      lappend groups $group
+    } else {
+      lappend flops {*}[lindex $group 2]
+    }
+  }
+  sta::worst_slack_cmd max
+  set target [kmc_mean $flops]
+  set goal [expr {$target - $lead}]
+  utl::info FLW 945 [format "Anchored bank balance: %d banks, flop mean %.1f ps, goal %.1f ps at SS." \
+    [llength $groups] $target $goal]
+
+  set counter 0
+  set last [dict create]
+  set stopped [dict create]
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    sta::worst_slack_cmd max
+    set moves 0
+    foreach group $groups {
+      lassign $group input kind sinks
+      set name [[$input getInst] getName]
+      set error [expr {[kmc_mean $sinks] - $goal}]
+      if { [dict exists $stopped $name] || abs($error) <= $kmc_balance_tol } {
+        continue
+      }
+      set direction [expr {$error > 0 ? -1 : 1}]
+      if { [dict exists $last $name] && [lindex [dict get $last $name] 0] == -$direction } {
+        # Reversal: keep the nearer of this state and the one before it
+        lassign [dict get $last $name] previous previous_error undo
+        if { abs($previous_error) < abs($error) } {
+          eval $undo
+          estimate_parasitics -placement
+        }
+        dict set stopped $name 1
+        continue
+      }
+      set delay_inst [kmc_sram_delay_ahead $input]
+      set undo ""
+      if { $direction < 0 && $delay_inst != "NULL" &&
+           [kmc_cell_delay $delay_inst] < 2.0 * $error } {
+        # Late: take out a delay buffer that the balance added
+        set upper [[$delay_inst findITerm A] getNet]
+        kmc_bypass $delay_inst $upper
+        set undo [list kmc_delay_ahead $input clkbalance_sram_undo_[incr counter]]
+      } elseif { $direction < 0 } {
+        if { [kmc_sram_resize $input 1] == 0 } {
+          dict set stopped $name 1
+          continue
+        }
+        set undo [list kmc_sram_resize $input -1]
+      } elseif { -$error > $kmc_sram_delay_ps / 2.0 } {
+        # Early by more than half a delay buffer
+        kmc_delay_ahead $input clkbalance_sram_[incr counter]
+        set undo [list kmc_bypass_ahead $input]
+      } else {
+        if { [kmc_sram_resize $input -1] == 0 } {
+          dict set stopped $name 1
+          continue
+        }
+        set undo [list kmc_sram_resize $input 1]
+      }
+      dict set last $name [list $direction $error $undo]
+      incr moves
+    }
+    estimate_parasitics -placement
+    utl::info FLW 946 "Anchored bank balance pass $pass: $moves banks moved."
+    if { $moves == 0 } {
+      break
+    }
+  }
+  sta::worst_slack_cmd max
+  foreach group $groups {
+    lassign $group input kind sinks
+    utl::info FLW 947 [format "Bank gate %s: lead %.1f ps at SS on the placement estimate." \
+      [[$input getInst] getName] [expr {$target - [kmc_mean $sinks]}]]
+  }
+}
+
+# Takes out the delay buffer just put ahead of a bank gate
+proc kmc_bypass_ahead { input } {
+  set inst [kmc_sram_delay_ahead $input]
+  if { $inst != "NULL" } {
+    kmc_bypass $inst [[$inst findITerm A] getNet]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Latency trim
 # ----------------------------------------------------------------------------
 

@@ -12,7 +12,14 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 kmc_trunk_sinks
 estimate_parasitics -placement
 kmc_balance flops 6
-kmc_balance sram 6
+# A configuration that names KMC_SRAM_LEAD_PS balances each bank against
+# that lead alone (cts_balance.tcl); the releases' trees keep the balance
+# against the banks' own mean.
+if { [info exists ::env(KMC_SRAM_LEAD_PS)] } {
+  kmc_balance_sram_anchored $::env(KMC_SRAM_LEAD_PS) 8
+} else {
+  kmc_balance sram 6
+}
 
 # A grade that must keep another build's latency names the flops' mean
 # that build had at this step.

@@ -150,10 +150,16 @@ proc kmc_split_wire_slews { limit share_fix share_take min_slack } {
 
 # Slew first, since long slews also cost setup, then setup and hold.
 # ECO_STEPS can leave some out (after a threshold-voltage swap only the
-# slew repair is left).
+# slew repair is left) or add the bank trim (sram) ahead of them.
 set steps {design setup hold}
 if { [info exists ::env(ECO_STEPS)] } {
   set steps $::env(ECO_STEPS)
+}
+# A configuration whose steps name sram trims its banks' clock lead first
+# (sram_trim.tcl), so that the repairs after it see the final tree.
+if { "sram" in $steps } {
+  source [file join [file dirname [info script]] sram_trim.tcl]
+  kmc_sram_trim
 }
 if { "design" in $steps } {
   repair_design -slew_margin 10

@@ -38,6 +38,15 @@ export KMC_SPARE_MARGIN_UM     = 5
 # the mean at sign-off near release 1.1's 310.1 ps.
 export KMC_CLOCK_MEAN_PS = 323.0
 
+# Each bank is balanced against the flops' mean at SS less this lead, on
+# the placement estimate (flow/cts_balance.tcl, anchored bank balance). On
+# the base's placement the banks' lead grew from that estimate to
+# sign-off's extraction by 17.6 ps at SS and 11.8 at FF on the mean of
+# the eight banks (9 to 27 ps by bank, run spare_2), and it falls by about
+# 3 ps from SS to FF on the estimate, so a lead of 5 ps here puts the
+# 0 to 35 ps window's two margins about level (SS near 23, FF near 14).
+export KMC_SRAM_LEAD_PS = 5.0
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -66,14 +66,15 @@ spare-flow-check: spare-place
 	  --floorplan $(SPARE_RESULTS)/$(SPARE_BASE)/2_floorplan.odb
 
 # The chain of release 1.0: route, sign-off timing of the routed database,
-# threshold-voltage swap and repair round. The sub-makes are marked with +
+# threshold-voltage swap and repair round, which trims the banks' clock
+# lead first (flow/sram_trim.tcl). The sub-makes are marked with +
 # so that make -n lists their steps.
 $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds: $(SPARE_SRC)/design.json
 	+$(SPARE_MAKE) FLOW_VARIANT=$(SPARE_BASE) synth floorplan place cts grt route finish
 	-signoff run $(SPARE_CONFIG) -D variant=$(SPARE_BASE) --only timing --out $(SPARE_PRE_ECO)
 	test -f $(SPARE_PRE_ECO)/parasitics/SS.spef -a -f $(SPARE_PRE_ECO)/parasitics/FF.spef
 	+$(SPARE_MAKE) FLOW_VARIANT=$(SPARE_BASE) vt-swap VT_VARIANT=$(SPARE_VT) VT_SIGNOFF=$(SPARE_PRE_ECO)
-	+$(SPARE_MAKE) FLOW_VARIANT=$(SPARE_VT) eco ECO_VARIANT=$(SPARE_ECO) ECO_STEPS='design setup hold' \
+	+$(SPARE_MAKE) FLOW_VARIANT=$(SPARE_VT) eco ECO_VARIANT=$(SPARE_ECO) ECO_STEPS='sram design setup hold' \
 	  ECO_ROUTE=incremental ECO_SIGNOFF=$(SPARE_PRE_ECO)
 
 spare: $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds

@@ -198,7 +198,7 @@ database. Other targets:
 | `make flow-check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make cts grt route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Builds release 1.0's repair chain (`FINAL_VARIANT=eco`) beside the grade's chain and then the spare-cell base's, runs `signoff run signoff/kmc.toml` and `make own-checks`, builds the command error ECO on release 1.0's database, then the sign-off and own checks of that ECO, of the grade and of the base, and last the launch wait ECO on the base with its sign-off and own checks; fails if any step failed. The release bars are run after it, one at a time, since three side by side ran the machine out of memory |
+| `make signoff` | Builds release 1.0's repair chain (`FINAL_VARIANT=eco`) beside the spare-cell base's chain and then the grade's, runs `signoff run signoff/kmc.toml` and `make own-checks`, builds the command error ECO on release 1.0's database, then the sign-off and own checks of that ECO, of the grade and of the base, and last the launch wait ECO on the base with its sign-off and own checks; fails if any step failed. The release bars are run after it, one at a time, since three side by side ran the machine out of memory |
 | `make command_error-src` | Patched copy of the sources in `build/command_error/src` (`eco/command_error/command_error.patch`, cases generated in the copy) |
 | `make command_error-synth` | Synthesis of the copy with the flow's settings (variant `command_error`), the netlist that equivalence compares |
 | `make command_error` | The ECO script on release 1.0's final database (variant `command_error`), then the flow's final report and GDS |
