@@ -10,9 +10,10 @@
 # buffers ahead of its gate and the buffers below the gate), one cell a
 # step, until the bank's lead at both corners stands at least
 # kmc_trim_margin inside the window of the KMC Specification, section 10 (0
-# to 35 ps), or no single size step brings it nearer. A bank's score is the
+# to 35 ps), or no single size step brings it nearer. A pin's score is the
 # smaller of its two distances to the window's edges: its lead at FF above
-# 0 and its lead at SS below 35, since the lead falls from SS to FF. Every
+# 0 and its lead at SS below 35, since the lead falls from SS to FF, and a
+# bank's score is its worst pin's. Every
 # size of every such cell is tried on the timer, and the best step is kept
 # if it raises the score by more than 0.5 ps, and no step may put an SRAM
 # clock pin over kmc_clock_slew (or over its slew before the step, where
@@ -106,10 +107,20 @@ proc kmc_trim_sizes { inst } {
   return $sizes
 }
 
+# A bank's score is that of its worst pin, so that a step which moves one
+# of its two macros away from the other scores no better than that pin.
 proc kmc_bank_state { pins flop_slow flop_fast } {
   set lead_slow [expr {$flop_slow - [kmc_pins_mean $pins slow]}]
   set lead_fast [expr {$flop_fast - [kmc_pins_mean $pins fast]}]
-  set score [expr {min($lead_fast - $::kmc_trim_low, $::kmc_trim_high - $lead_slow)}]
+  set score ""
+  foreach pin $pins {
+    set pin_slow [expr {$flop_slow - [kmc_corner_arrival $pin slow]}]
+    set pin_fast [expr {$flop_fast - [kmc_corner_arrival $pin fast]}]
+    set pin_score [expr {min($pin_fast - $::kmc_trim_low, $::kmc_trim_high - $pin_slow)}]
+    if { $score == "" || $pin_score < $score } {
+      set score $pin_score
+    }
+  }
   set slew 0.0
   foreach pin $pins {
     set value [get_property $pin slew_max]
@@ -182,7 +193,7 @@ proc kmc_sram_trim { } {
       incr steps
       lassign [kmc_bank_state $pins $flop_slow $flop_fast] score lead_slow lead_fast slew_now
     }
-    puts [format "SRAM trim: %s after: lead %.1f ps at SS, %.1f at FF, score %.1f ps" \
+    puts [format "SRAM trim: %s after: lead %.1f ps at SS, %.1f at FF, worst pin's score %.1f ps" \
       $name $lead_slow $lead_fast $score]
   }
 
