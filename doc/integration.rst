@@ -434,7 +434,7 @@ M2 to M5 there, so a metal-only fix takes no cell from them.
      - 26
      - 2 ``clk``
 
-The spares cost the figures below on the base of run spare_2 (the spare
+The spares cost the figures below on the base of run spare_4 (the spare
 check and the clock report). A spare gate's inputs are tied, so nearly
 all of the spares' power is the clock power of their flops. Their power
 was not measured apart on this base. On the base of run spare_1, 604
@@ -453,9 +453,9 @@ spares with 52 flops drew 50.4 uW of the block's 61.2 mW at the workload
    * - ``ring_clk`` sinks
      - 4 flops added, 257 in all
 
-The base's clock latency from run spare_2 (sign-off's extraction,
-``runs/spare_2_clock_groups.csv``) is listed below beside release 1.1's.
-Every flops' mean stands within 1.1 ps of release 1.1's, so a die balanced
+The base's clock latency from run spare_4 (sign-off's extraction,
+``runs/spare_4_clock_groups.csv``) is listed below beside release 1.1's.
+Every flops' mean stands within 2.5 ps of release 1.1's, so a die balanced
 for release 1.1 takes the base. A top must still allow for the shift
 below in its hold check at the block's ports.
 
@@ -469,29 +469,28 @@ below in its hold check at the block's ports.
      - ``ring_clk`` flops' mean (ps)
      - Shift from 1.1 (ps)
    * - SS
-     - 311.1
-     - +1.0
-     - 336.8
-     - 133.0
-     - +0.0
+     - 309.9
+     - -0.2
+     - 328.8
+     - 130.5
+     - -2.5
    * - TT
-     - 228.5
-     - +0.5
-     - 248.0
-     - 99.4
-     - -0.5
+     - 227.8
+     - -0.2
+     - 242.3
+     - 97.8
+     - -2.1
    * - FF
-     - 181.5
-     - +0.5
-     - 197.6
-     - 80.6
-     - -0.7
+     - 181.1
+     - +0.1
+     - 194.2
+     - 79.4
+     - -1.9
 
-The SRAM clock pins of the base stand 1.2 ps after the flops' mean at FF
-(7.3 ps ahead at SS), outside the 0 to 35 ps lead of the KMC
-Specification, section 10, so hold at the SRAM inputs rests on the hold
-buffers there (README, Status). The base's worst setup at SS is +24.1 ps
-and its worst hold +5.4 ps at FF (+11.4 TT, +13.0 SS). Its static IR drop
+The SRAM clock pins of the base lead the flops' mean by 21.3, 11.8 and
+6.9 ps at SS, TT and FF, inside the 0 to 35 ps of the KMC Specification,
+section 10, with an SRAM spread of 5.6 ps at SS. The base's worst setup
+at SS is +26.5 ps and its worst hold +5.1 ps at FF (+9.2 TT, +13.4 SS). Its static IR drop
 is 1.56%. Its chains are stitched on its own placement with the spare
 flops in them: chains 3 and 7 hold 709 flops, the other ``clk`` chains
 708 and chain 8 holds 257 on ``ring_clk``, so a shift takes 805 cycles.

@@ -54,7 +54,9 @@ clocked from ``clk`` through the tree's buffers alone, and its ``QN`` net
 must have no wire from V5 up. No spare is taken from a cluster that stands
 within the 4 um macro halo (``spare_14`` to ``spare_16`` on the base),
 because the SRAM nets crowd M2 to M5 there, and a disturbed SRAM net
-cannot always be routed again under M5. The spares that the script connected on the base of
+cannot always be routed again under M5. Nor is a spare taken that has a
+signal pin under an M2 wire of a net with wire from V5 up, since the
+router draws no M1 and may not move that net. The spares that the script connected on the base of
 run spare_2 in run lw_5 are listed below with their distance from the
 logic they serve (the ready register for the command side,
 ``copy_data[19]`` for the ring side).
@@ -159,10 +161,14 @@ layer, because lowering it on a routed database stops at the old guides
 again between ``global_route -start_incremental`` and ``-end_incremental``,
 and a detailed route of the whole block follows. The tie nets are among
 them, since they lose the stubs to the pins taken from them. No net with a
-wire from V5 up is freed. If markers remain after a route, the nets beside
-each marker that have no such wire are freed and routed again, three
-rounds at most, and markers after the third round stop the ECO. After the
-route every rerouted net is checked again for a wire from V5 up.
+wire from V5 up is freed. Each detailed route stops after 16 iterations,
+since from its 17th the router rips up every net of a tile that keeps a
+marker, a clock trunk with wires on M6 too, and cannot route it again
+under M5. If markers remain after a route, each marker's own nets and the
+nets of the cells beside it that have no such wire are freed and routed
+again, three rounds at most, and markers after the third round stop the
+ECO. After the route every rerouted net is checked again for a wire from
+V5 up.
 
 5. Frozen items
 ===============

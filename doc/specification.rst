@@ -820,15 +820,22 @@ than in one narrow window. The split at sign-off is listed below.
 Skew at SS rose by 11.9 and 13.2 ps from global route to sign-off in the
 two measured pairs (runs tree_1 to clean_3 and tree_3 to clean_4), mostly
 in the SRAM lead, so a tree is accepted at global route at about 64 ps of
-skew at SS, 70 ps at TT and FF, and 330 ps of insertion. The tree's
-balance aims the SRAM groups 22 ps ahead of the flops' mean on the
-placement estimate at SS, and gives a bank a delay buffer where it stands
-more than half a buffer's delay (6 ps) ahead of the banks' own mean, which
-holds the SRAM spread. The lead falls from SS to FF, because the SRAM
-clock paths hold more wire than the flops' paths. The core
-clock insertion delay is at most 350 ps at every corner, with the tree on
-M5 to M7 and LVT clock buffers. SLVT cells are at most 32% of standard
-cells, and hold buffers under 10% of standard-cell area.
+skew at SS, 70 ps at TT and FF, and 330 ps of insertion. In releases 1.0 to
+1.2.1 the tree's balance aims the SRAM groups 22 ps ahead of the flops'
+mean on the placement estimate at SS, and gives a bank a delay buffer where
+it stands more than half a buffer's delay (6 ps) ahead of the banks' own
+mean, which holds the SRAM spread. From release 1.3 each bank is balanced
+against one goal, the flops' mean at SS less 5 ps on the placement
+estimate, since on that base's placement sign-off's extraction reads the
+banks' lead 9 to 27 ps larger than the estimate, by bank. The repair round
+then reads sign-off's extraction at SS and FF and sizes the buffers that
+clock each bank alone until every SRAM pin's lead stands at least 10 ps
+inside 0 to 35 ps at both corners, or no size step brings it nearer. The
+lead falls from SS to FF, because the SRAM clock paths hold more wire than
+the flops' paths. The core clock insertion delay is at most 350 ps at every
+corner, with the tree on M5 to M7 and LVT clock buffers. SLVT cells are at
+most 32% of standard cells, and hold buffers under 10% of standard-cell
+area.
 
 Static drop is at most 3% on each rail at the workload's power. Every SRAM
 is charged 3 mW, a bound on every bank arrangement, since at most three
@@ -1048,8 +1055,8 @@ are its own. The base is built from a copy of the sources (``make
 spare-src``): the repository's sources with release 1.1's patch and the
 ring write patch (``spare/ring_write.patch``), which changes the ring node
 alone. Its flow is release 1.0's (``spare/config.mk`` includes
-``flow/config.mk``) with the spare stage of section 13.3 and the latency
-trim of section 12.3.
+``flow/config.mk``) with the spare stage of section 13.3, the latency
+trim of section 12.3, and the bank balance and trim of section 10.
 
 13.1 Cluster contents
 ---------------------

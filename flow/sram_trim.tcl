@@ -8,17 +8,17 @@
 # round of a configuration whose ECO_STEPS name sram reads that extraction
 # at SS and FF, and sizes the buffers that clock one bank alone (delay
 # buffers ahead of its gate and the buffers below the gate), one cell a
-# step, until the bank's lead at both corners stands at least
-# kmc_trim_margin inside the window of the KMC Specification, section 10 (0
-# to 35 ps), or no single size step brings it nearer. A pin's score is the
-# smaller of its two distances to the window's edges: its lead at FF above
-# 0 and its lead at SS below 35, since the lead falls from SS to FF, and a
-# bank's score is its worst pin's. Every
-# size of every such cell is tried on the timer, and the best step is kept
-# if it raises the score by more than 0.5 ps, and no step may put an SRAM
-# clock pin over kmc_clock_slew (or over its slew before the step, where
-# that is higher). Only the trimmed banks' own cells change, so the flops'
-# means stay as they are.
+# step, until the lead of each of the bank's SRAM pins stands at both
+# corners at least kmc_trim_margin inside the window of the KMC
+# Specification, section 10 (0 to 35 ps), or no single size step brings it
+# nearer. A pin's score is the smaller of its two distances to the window's
+# edges: its lead at FF above 0 and its lead at SS below 35, since the lead
+# falls from SS to FF, and a bank's score is its worst pin's. Every size of
+# every such cell is tried on the timer, and the best step is kept if it
+# raises the score by more than 0.5 ps, and no step may put an SRAM clock
+# pin over kmc_clock_slew (or over its slew before the step, where that is
+# higher). Only the trimmed banks' own cells change, so the flops' means
+# stay as they are.
 
 source [file join [file dirname [info script]] cts_balance.tcl]
 

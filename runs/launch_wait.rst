@@ -182,3 +182,43 @@ The figures are listed below against run lw_3.
 The own checks passed (scan shift of 9 chains and 805 cycles, four-state,
 pin table, views, the latency within 1.1 ps of release 1.1's) but for
 the SRAM lead at FF, -1.2 ps, which is the base's tree (``signoff/pending``).
+
+4. Runs lw_6 to lw_9 on the base of run spare_4
+===============================================
+
+The ECO was made again on the base of run spare_4, whose clock tree and
+routing differ from run spare_2's while its cells, clusters and chains are
+the same. The script chose the same 14 gates and one flop from clusters
+0, 8 and 9.
+
+Run lw_6 stopped in the detailed route's 17th iteration::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net clknet_2_1_0_ring_clk in worker
+   of routeBox ( 102030 106020 ) ( 106020 110010 ).
+
+One M2 short had stood from the third iteration on, beside the pin of the
+``ring_clk`` leaf buffer ``clkbuf_leaf_18_ring_clk`` at (104.1, 106.9) um,
+and from its 17th iteration the router rips up every net of such a tile,
+that trunk too, whose wires reach M6 and which it cannot route again
+within M2 to M5. Each detailed route of the script now stops after 16
+iterations, so that a marker left by it goes to the script's own loop,
+which frees the nets beside the marker and routes again.
+
+Run lw_7 stopped in that loop on a Tcl error: the loop's marker box was
+built with ``odb::Rect``, which this OpenROAD does not construct from
+Tcl, and the loop had never run before. It now compares the instances'
+boxes with the marker's coordinates. The first route had left one short::
+
+   violation type: Short
+     srcs: net:u_store/bank_data\[1686\] net:u_command/launch_wait_upper_zero
+     bbox = (106.1590, 109.4220) - (106.2230, 109.4400) on Layer M2
+
+Run lw_8 repeated the ECO with the loop fixed. The loop freed 61 nets beside the marker in its first
+round and 12 in its second, and the short stood after the third route.
+``u_store/bank_data[1686]`` has no wire above M5, but it only passes over
+the output of ``spare_0_nor3_0`` with an M2 stub, and its pins are far
+away, so no instance beside the marker frees it. The loop now frees the
+nets that the marker names as well. The script also leaves out any spare
+with a signal pin under an M2 wire of a net that has wire from V5 up,
+since such a pin cannot be reached; on this base that excludes 35 spares
+of clusters 4, 5, 7, 12 and 15, none of which the change had chosen.

@@ -535,6 +535,48 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,933
      - 2026-12-24, 35e2e7e
+   * - spare_3
+     - spare_2's placement through the tree and global route with the
+       anchored bank balance; stopped in detailed routing (run clean_18
+       builds the same chain)
+     - +20.6 (tree)
+     - 0 (global route)
+     - +9.3 (tree)
+     - 0
+     - not routed
+     - not recorded
+     - 2026-12-24, bd0264e
+   * - trim_1
+     - bank trim alone on spare_2's swapped database, in a scratch session
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - 5,933
+     - 2026-12-24, bd0264e
+   * - clean_18
+     - ``make signoff`` on a clean clone; stopped after the base's repair
+       round split banks 5 and 7 (SRAM spread 17.3 ps at SS), before any
+       sign-off of its own
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers (base)
+     - not recorded
+     - 2026-12-24, bd0264e
+   * - spare_4
+     - clean_18's base through the swap, repair round again with the
+       per-pin bank trim; full sign-off PASS and every own check met
+       (SRAM lead 21.3, 11.8 and 6.9 ps)
+     - +26.5
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,931
+     - 2026-12-25, 958a26b
 
 2. Records
 ==========
@@ -642,7 +684,10 @@ Each run that decided something has a record of its own, listed below.
        base signed off, and its clock latency over release 1.1's window,
        with a trim target tried at global route (runs spare_place_1 to 5,
        spare_1, spare_t2); the base again with the ring write patch, both
-       means inside the window and the SRAM lead at FF open (run spare_2)
+       means inside the window and the SRAM lead at FF open (run spare_2);
+       the bank balance anchored on one goal and the bank trim on
+       sign-off's extraction, which bring the lead inside its window
+       (runs spare_3, trim_1, clean_18, spare_4)
    * - ``launch_wait.rst``
      - The launch wait ECO made from spares on M2 to M5: the detailed
        router is held to M5 by its own layer range, and a port is tapped

@@ -46,19 +46,19 @@ kmc_launch_wait,timed_endpoints,29468
 kmc_launch_wait,wire_length_um,702125
 kmc_spare,bench_broadcasts_per_cycle,1
 kmc_spare,broadcast_rate_mhz,850.34
-kmc_spare,cell_area_um2,5932.86
+kmc_spare,cell_area_um2,5930.98
 kmc_spare,core_area_um2,69149.8
 kmc_spare,die_area_um2,69741.4
 kmc_spare,excepted_endpoints,812
 kmc_spare,exceptions,6
-kmc_spare,hold_slack_ns,0.005392
+kmc_spare,hold_slack_ns,0.005055
 kmc_spare,max_delays_ns,11.176
 kmc_spare,period_ns,1.176
-kmc_spare,power_mw,61.0072
-kmc_spare,setup_slack_ns,0.024138
+kmc_spare,power_mw,60.9978
+kmc_spare,setup_slack_ns,0.026512
 kmc_spare,synth_cells,39407
 kmc_spare,timed_endpoints,29466
-kmc_spare,wire_length_um,701299
+kmc_spare,wire_length_um,700471
 kmc_speed_950,bench_broadcasts_per_cycle,1
 kmc_speed_950,broadcast_rate_mhz,950.57
 kmc_speed_950,cell_area_um2,5925.44

@@ -258,3 +258,184 @@ and 7.3 ps in this run, with the flops 9 ps earlier here and the banks 13
 ps later. The miss stands in ``signoff/pending``, since a larger aim needs
 the tree and the chain again. The spare check, the stage check and the
 other own checks are listed in the README's targets table.
+
+6. SRAM lead (runs spare_3, trim_1 and clean_18)
+================================================
+
+The project's clock report was run on run spare_2's databases at each
+stage: the tree (placement estimate), global route (that stage's
+parasitics) and the routed base (sign-off's extraction of the pre-repair
+timing run). Its table by sink group gives each bank's mean against the
+flops' mean; the lead is that offset with its sign turned. The leads at
+SS, and the 16 pins' lead at each corner, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run spare_2
+     - Banks 0 to 3 at SS (ps)
+     - Banks 4 to 7 at SS (ps)
+     - 16 pins SS / TT / FF (ps)
+   * - Tree, placement estimate
+     - -11.7, -9.5, -8.7, -11.2
+     - -6.8, -4.3, -18.6, -4.0
+     - -9.4 / -11.6 / -12.4
+   * - Global route
+     - -8.5, -8.7, -7.4, -8.3
+     - -3.2, -1.1, -16.5, -1.2
+     - -6.8 / -9.3 / -10.2
+   * - Routed, sign-off's extraction
+     - 13.1, 13.2, 13.8, 14.0
+     - 1.9, 4.8, -8.9, 6.7
+     - 7.3 / 1.6 / -1.2
+
+The balance had not reached its aim of 22 ps at the tree step: every bank
+stood after the flops' mean there. It measured a bank's early side
+against the banks' own mean, which rose with each delay buffer that it
+added (11 in six passes, the last pass still adding one), and each delay
+buffer cost about 30 ps at SS where the balance counted on 12; a late bank
+was treated on the first pass only. The lead then grew by 14.1 ps at SS
+from global route to sign-off, 22 to 23 ps on banks 0 to 3 and 5 to 8 ps
+on banks 4 to 7. A trace of bank 0's clock path, pin by pin in a scratch
+session on the same parasitics, puts most of its share
+on the wire from the tree's second level to its leaf buffer
+(``clkbuf_leaf_14_clk``), 30.9 ps on global-route parasitics and 22.2 ps
+on the extraction, and on its SRAM pins' driver, a BUFx4 that took 60 ps
+to reach the two macros. The aim of a fixed lead on the placement
+estimate therefore lands on this placement far from where it did on run
+spare_1's.
+
+Two changes were made for the base alone (commit ``bd0264e``), the
+releases' trees keeping their balance:
+
+- The tree's balance of the banks is anchored: each bank is moved towards
+  one goal, the flops' mean at SS less ``KMC_SRAM_LEAD_PS`` on the
+  placement estimate, until it is within 6 ps, by taking out a balance
+  delay buffer, a size step of its SRAM pins' drivers, or a delay buffer
+  where it is early by more than half of one; a bank that would reverse
+  its last move keeps the nearer state. The base names 5 ps, from the
+  growth of run spare_2's banks from the estimate to the extraction
+  (17.6 ps at SS and 11.8 at FF on the eight banks' mean).
+- The repair round's first step (``sram``, ``flow/sram_trim.tcl``) reads
+  sign-off's extraction at SS and FF and tries every buffer size of the
+  cells that clock one bank alone, a step at a time, until the bank's lead
+  stands 10 ps inside 0 to 35 ps at both corners or no step brings it
+  nearer.
+
+Run spare_3 took run spare_2's placement through the tree and global
+route with the anchored balance, at 7 threads in the work folder. The
+balance moved every bank once and then stood: the banks' leads on the
+estimate were 4.7, 8.5, 9.1, 5.3, 0.5, 2.8, -4.0 and 3.0 ps at SS (bank 6
+stopped at a reversal). Global route had no overflow and no setup or
+hold violation in the flow's timing. The clock report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run spare_3
+     - Banks 0 to 3 at SS (ps)
+     - Banks 4 to 7 at SS (ps)
+     - 16 pins SS / TT / FF (ps)
+   * - Tree, placement estimate
+     - 5.2, 8.8, 9.4, 5.7
+     - 1.1, 3.4, -3.2, 3.6
+     - 4.2 / -1.9 / -4.8
+   * - Global route
+     - 8.1, 9.5, 10.3, 8.2
+     - 5.9, 7.3, -0.5, 6.9
+     - 7.0 / 0.5 / -2.7
+
+Run spare_3 was stopped in detailed routing, since the clean checkout
+of run clean_18 builds the same chain from the same commit.
+
+Run trim_1 tried the trim alone on run spare_2's swapped database with
+its pre-repair extraction, in a scratch session (``flow/eco_load.tcl``,
+then ``kmc_sram_trim``). In 13 s and 28 size steps it took the 16 pins'
+lead from 7.7 and -1.2 ps at SS and FF to 19.9 and 6.7 ps (the session's
+own figures, on that extraction), with bank 6 left at -0.8 ps at FF. A
+second session with every cell locked, as the repair round holds them,
+changed the same 28 cells. Its first version, which tried one size up
+and one down, reached 18.4 and 6.0 ps: the buffer list is not in order
+of speed at these loads (BUFx6f was faster than BUFx8), so every size is
+tried.
+
+Run clean_18 was one ``make signoff`` on a fresh clone of commit
+``bd0264e`` with an empty build folder, started at 22:41 UTC on
+2026-12-24, with the base's chain first in the second slot. The base's
+chain repeated run spare_3's tree and global route to the byte (the
+stage checksums in the flow's logs are equal). Its pre-repair sign-off
+timing read the 16 pins' lead at 22.4, 12.6 and 7.6 ps at SS, TT and FF,
+with banks 0 to 3 at 33.7 to 35.5 ps at SS. The trim in its repair round
+moved the banks' means to 17 to 27 ps at SS, but it scored a bank by the
+mean of its two pins, and on banks 0 to 3, 5 and 7 it sized the driver
+of one macro and not the other's: bank 5's pins stood 31.1 ps apart at
+SS, and the clock report on the repaired database (the flow's own
+extraction) read an SRAM spread of 17.3 ps at SS against 12, with the
+lead at 23.4, 13.7 and 8.7 ps. The trim now scores each bank by its
+worst pin (commit ``958a26b``). The clone's run was stopped at 01:05,
+during the grade's chain, since its base could not pass. Release 1.0's
+final database of that run equals in bytes the one built in the work
+folder at 19:32 UTC that day, before these changes, so the balance and
+repair steps that only the base names leave release 1.0's chain as it
+was.
+
+Run spare_4 took run clean_18's base through its threshold-voltage swap
+(copied into the work folder with its pre-repair sign-off parasitics)
+and ran the repair round again with the per-pin trim, at 7 threads. The
+trim took 13 size steps: every bank's worst pin stood 4.0 to 12.4 ps
+inside the window at SS and FF, and the 16 pins' lead read 22.1 ps at SS
+and 7.2 at FF in the session. The detailed route ended with no marker.
+Its sign-off (run with ``--record``) gave::
+
+   SIGNOFF PASS kmc_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and every own check passed (``make spare-checks``: views, scan shift,
+four-state run, clock report with the latency compared with release
+1.1's table, pin check, 20 of 20 targets, view check, spare check and
+the spare check at all seven saved stages). The figures are listed below
+against run spare_2, from sign-off and from the clock report on
+sign-off's extraction (``runs/spare_4_clock_groups.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spare_2
+     - spare_4
+   * - Setup SS / TT / FF (ps)
+     - +24.1 / +199.6 / +254.2
+     - +26.5 / +201.8 / +258.9
+   * - Hold SS / TT / FF (ps)
+     - +13.0 / +11.4 / +5.4
+     - +13.4 / +9.2 / +5.1
+   * - SRAM lead SS / TT / FF (ps)
+     - 7.3 / 1.6 / **-1.2**
+     - 21.3 / 11.8 / 6.9
+   * - SRAM spread SS / TT / FF (ps)
+     - 6.7 / 5.1 / 4.0
+     - 5.6 / 2.7 / 4.9
+   * - Core skew SS / TT / FF (ps)
+     - 48.7 / 34.0 / 27.7
+     - 45.7 / 30.9 / 25.0
+   * - Insertion SS / TT / FF (ps)
+     - 336.8 / 248.0 / 197.6
+     - 328.8 / 242.3 / 194.2
+   * - ``clk`` flops' mean SS / TT / FF (ps), shift from 1.1
+     - 311.1 / 228.5 / 181.5 (+1.0, +0.5, +0.5)
+     - 309.9 / 227.8 / 181.1 (-0.2, -0.2, +0.1)
+   * - ``ring_clk`` flops' mean SS / TT / FF (ps), shift from 1.1
+     - 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7)
+     - 130.5 / 97.8 / 79.4 (-2.5, -2.1, -1.9)
+   * - Placed cells, hold buffer area, SLVT share
+     - 46,207, 4.39%, 15.5%
+     - 46,161, 4.37%, 15.6%
+   * - Power at the workload (mW, estimate), static drop
+     - 61.01, 1.56%
+     - 61.00, 1.56%
+   * - Spares, scan
+     - 17 clusters, 446 cells; 9 chains, 805 cycles
+     - the same (the same placement)
+
+Run spare_4's base was not built by one ``make signoff`` from a clean
+checkout: its chain up to the swap is run clean_18's, from commit
+``bd0264e``, and its repair round is commit ``958a26b``'s.

@@ -203,6 +203,83 @@ proc lw_in_halo { inst } {
   return [dict exists $lw_crowded $cluster]
 }
 
+# A spare pin under an M2 wire of a net with wire from V5 up cannot be
+# reached: that net may not be routed again, and the router draws no M1.
+# On the base of run spare_4 a stub of u_store/bank_data[1686] lay over the
+# output of spare_0_nor3_0, and three routes left the short. Such a spare
+# is not taken.
+proc lw_blocked_spares { } {
+  set block [ord::get_db_block]
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^spare_(\d+)_} [$inst getName] all cluster] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [dict exists $clusters $cluster] } {
+      lassign [dict get $clusters $cluster] x0 y0 x1 y1
+      dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set extents [dict values $clusters]
+  set m2 [[[ord::get_db] getTech] findLayer M2]
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set covers {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set found {}
+    $iterator begin $wire
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] || [$path_shape cget -layer] != $m2 } {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach extent $extents {
+          lassign $extent x0 y0 x1 y1
+          if { [$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1 } {
+            lappend found $box
+            break
+          }
+        }
+      }
+    }
+    if { [llength $found] > 0 && [lw_high_wire $net] } {
+      lappend covers {*}$found
+    }
+  }
+  set blocked [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match spare_* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK SE SI} } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $covers {
+        lassign $box x0 y0 x1 y1
+        if { [$pin xMax] > $x0 && [$pin xMin] < $x1 && [$pin yMax] > $y0 && [$pin yMin] < $y1 } {
+          dict set blocked [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $blocked
+}
+set lw_blocked [lw_blocked_spares]
+puts "ECO: spares with a pin under a frozen net's M2 wire, not used: [lsort [dict keys $lw_blocked]]"
+
 # The nearest free spare of a kind. A flop must be clocked from the wanted
 # port through the tree's buffers alone.
 set used {}
@@ -214,7 +291,7 @@ proc lw_take { kind point { clock "" } } {
     if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 } {
       continue
     }
-    if { ![lw_free $inst] || [lw_in_halo $inst] } {
+    if { ![lw_free $inst] || [lw_in_halo $inst] || [dict exists $::lw_blocked [$inst getName]] } {
       continue
     }
     if { $clock ne "" && ([lw_clock_port $inst] ne $clock || [lw_high_wire [lw_net $inst QN]]) } {
@@ -395,8 +472,9 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental
 
-# A marker that stays after a route frees the nets beside it that have no
-# wire on the frozen layers, and the route runs again, at most three times.
+# A marker that stays after a route frees its own nets and the nets beside
+# it that have no wire on the frozen layers, and the route runs again, at
+# most three times.
 proc lw_markers { report } {
   set markers {}
   if { ![file exists $report] } {
@@ -424,12 +502,19 @@ proc lw_drop_guides { } {
   }
 }
 
+# From its 17th iteration the router rips up every net of a tile that
+# keeps a marker, a clock net with wires above M5 as well, and then cannot
+# route that net again within M2 to M5 (DRT-0255 on a ring_clk trunk at its
+# leaf buffer's pin, beside an M2 short that 16 iterations left). The route
+# stops before that, and a marker it leaves goes to the loop below, which
+# routes the nets beside it again.
+set lw_route_iterations 16
 set report $out/6_eco_drc.rpt
 for {set round 1} {1} {incr round} {
   file delete $report
   lw_drop_guides
   set_routing_layers -signal M2-M5
-  detailed_route -output_drc $report -verbose 1
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $lw_route_iterations
   set markers [lw_markers $report]
   puts "ECO: route $round left [llength $markers] markers"
   if { [llength $markers] == 0 } {
@@ -442,10 +527,13 @@ for {set round 1} {1} {incr round} {
   global_route -start_incremental
   foreach marker $markers {
     lassign $marker x0 y0 x1 y1
-    set box [odb::Rect [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
-                       [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]]
+    set bx0 [expr {round(($x0 - 1) * $dbu)}]
+    set by0 [expr {round(($y0 - 1) * $dbu)}]
+    set bx1 [expr {round(($x1 + 1) * $dbu)}]
+    set by1 [expr {round(($y1 + 1) * $dbu)}]
     foreach inst [$block getInsts] {
-      if { ![[$inst getBBox] intersects $box] } {
+      set bbox [$inst getBBox]
+      if { [$bbox xMax] < $bx0 || [$bbox xMin] > $bx1 || [$bbox yMax] < $by0 || [$bbox yMin] > $by1 } {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -458,6 +546,21 @@ for {set round 1} {1} {incr round} {
         incr freed
       }
     }
+  }
+  # The nets of each marker are freed too: a net that only passes through
+  # the marker has no instance beside it (a stub of u_store/bank_data[1686]
+  # over a spare's output on the base of run spare_4).
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr freed
   }
   if { $freed == 0 } {
     error "ECO: [llength $markers] markers and no neighbouring net that may be routed again"

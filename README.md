@@ -8,14 +8,13 @@ instruction of six 40-bit slots per cycle to the cluster array. It is one
 flat block on ASAP7 with an L-shaped outline, instanced eight times on the
 die.
 
-![Routed layout of the launch wait ECO on the spare-cell base](runs/lw_5.png)
+![Routed layout of the spare-cell base](runs/spare_4.png)
 
-The routed layout of the launch wait ECO on the spare-cell base (run
-`lw_5`, signal layers M2 to M7 of its final GDS) is shown above, with the
-17 spare clusters outlined in cyan, the spares that the ECO connected in
-red and the extent of each net it routed again in white. The SRAM banks
-stand in the two arms and the corner square, and the notch (top right),
-which holds the stream buffer block, is empty.
+The routed layout of the spare-cell base (run `spare_4`, signal layers M2
+to M7 of its final GDS) is shown above, with its 17 spare clusters
+outlined in cyan. The SRAM banks stand in the two arms and the corner
+square, and the notch (top right), which holds the stream buffer block,
+is empty.
 
 ## Releases
 
@@ -28,8 +27,8 @@ built and judged it. The releases are listed below.
 | 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
-| 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS; own SRAM lead check misses at FF (Status); not released | `spare_2` |
-| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | SIGNOFF PASS; the base's SRAM lead (Status); not released | `lw_5` |
+| 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS and every own check met in a work folder, not yet from one clean checkout (Status); not released | `spare_4` |
+| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | not yet made on the base of `spare_4` (Status); not released | `lw_5` (earlier base) |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
@@ -54,11 +53,12 @@ is refused, or written once after the reset (KMC Interface, sections 7.4
 and 9), by the ring write patch of the base's copy
 (`spare/ring_write.patch`). Release 1.3.1 proves the spare plan by a
 change of metal alone on the base's routed database (KMC Launch Wait
-ECO), and carries the same ring node. Neither is released. Their figures
-come from runs `spare_2` and `lw_5`, built in one work folder from this
-head's scripts, not from one clean checkout, and the base misses its
-SRAM lead at FF by 1.2 ps (Status). No script or patch of an earlier
-ECO was made unnecessary by the new layout.
+ECO), and carries the same ring node. Neither is released. The base's figures
+come from run `spare_4`, whose chain up to the threshold-voltage swap is
+that of run `clean_18` (a clean clone of commit `bd0264e`) and whose
+repair round is commit `958a26b`'s, not from one clean checkout (Status).
+No script or patch of an earlier ECO was made unnecessary by the new
+layout.
 
 ## Targets
 
@@ -66,30 +66,31 @@ The targets of the requirements are listed below for release 1.1, the
 grade, the spare-cell base and its ECO. Release 1.1's figures are from run
 `command_error_3`, which `clean_14` repeated, the grade's from run
 `clean_16`, which `clean_17` repeated to the recorded digits, the base's
-from run `spare_2` and the ECO's from run `lw_5`. The base and the ECO were
-built and judged in one work folder from this head's scripts, not from a
-clean checkout.
+from run `spare_4` and the ECO's from run `lw_5`, which was made on the
+base of run `spare_2`, before the base's clock tree and repair round were
+built again. The base was built and judged in one work folder, not from
+one clean checkout.
 
 | Target | Limit | Release 1.1 | Grade `speed_950` | Base `spare` (1.3) | ECO `launch_wait` (1.3.1) |
 |---|---|---|---|---|---|
 | `clk` period | 1.176 ns; grade 1.052 ns | 1.176 ns | 1.052 ns | 1.176 ns | 1.176 ns |
 | Throughput | 1 broadcast per cycle | 1.000, 850 M/s (bench) | 1.000, 950.6 M/s (bench at 1.052 ns) | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
 | Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | 6 cycles (same RTL) | 6 cycles (same RTL) | 6 cycles (same RTL) |
-| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +24.1 ps SS, +199.6 TT, +254.2 FF | +20.0 ps SS, +166.4 TT, +237.2 FF |
-| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +13.0 ps SS, +11.4 TT, +5.4 FF | +12.4 ps SS, +11.4 TT, +5.3 FF |
+| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +26.5 ps SS, +201.8 TT, +258.9 FF | +20.0 ps SS, +166.4 TT, +237.2 FF |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +13.4 ps SS, +9.2 TT, +5.1 FF | +12.4 ps SS, +11.4 TT, +5.3 FF |
 | Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass | pass | pass |
 | DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same | the same | the same |
 | Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | 1.56% |
-| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.01 mW at 850 MHz (estimate) | 61.01 mW at 850 MHz (estimate) |
+| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.00 mW at 850 MHz (estimate) | 61.01 mW at 850 MHz (estimate) |
 | Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) | equal (pin-check, frozen check against 1.1's database) | equal to the base's (frozen check) |
-| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,207, spares included | 46,207, equal to the base's |
-| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 336.8 SS, 248.0 TT, 197.6 FF | 337.0 SS, 248.1 TT, 197.7 FF (the base's tree) |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 48.7 SS, 34.0 TT, 27.7 FF | 48.7 SS, 34.2 TT, 27.8 FF |
-| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 7.3, 25.7, 6.7; lead **-1.2** at FF, missed | the base's tree (frozen) |
-| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 311.1 / 228.5 / 181.5 (+1.0, +0.5, +0.5) | 311.2 / 228.5 / 181.5 (+1.1, +0.5, +0.5) |
-| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) |
-| Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.39% | the base's (no cell added) |
-| SLVT share | at most 32% of cells | 17.0% | 18.6% | 15.5% | the base's |
+| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,161, spares included | 46,207, equal to the base's |
+| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 328.8 SS, 242.3 TT, 194.2 FF | 337.0 SS, 248.1 TT, 197.7 FF (the base's tree) |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 45.7 SS, 30.9 TT, 25.0 FF | 48.7 SS, 34.2 TT, 27.8 FF |
+| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 21.3, 18.9, 5.6; lead 11.8 at TT, 6.9 at FF | the base's tree (frozen) |
+| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 309.9 / 227.8 / 181.1 (-0.2, -0.2, +0.1) | 311.2 / 228.5 / 181.5 (+1.1, +0.5, +0.5) |
+| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 130.5 / 97.8 / 79.4 (-2.5, -2.1, -1.9) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) |
+| Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.37% | the base's (no cell added) |
+| SLVT share | at most 32% of cells | 17.0% | 18.6% | 15.6% | the base's |
 | Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles | 9 chains (708 and 709 flops, 257 on ring_clk), 805 cycles | the base's chains, 805 cycles |
 | Four-state run, outputs after reset | none unknown | pass | pass | pass (RTL, no spares in it) | pass (RTL) |
 | Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) | pass | pass |
@@ -110,9 +111,10 @@ of the three configurations.
 
 The figures in this file come from the runs named with them. Releases
 1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`. The
-spare-cell base and its ECO were built from the scripts of commits
-`9a44eef` to `6a98cd6` (runs `spare_2` and `lw_5`), which this head
-keeps; the later commits change documents and checks only.
+spare-cell base comes from run `spare_4`: run `clean_18`'s chain from a
+clean clone of commit `bd0264e` up to the threshold-voltage swap, and the
+repair round of commit `958a26b`. The launch wait ECO's figures are from
+run `lw_5`, on the base of run `spare_2`.
 
 Closed for the spare-cell base (release 1.3 candidate): its own copy with
 release 1.1's patch and the ring write patch, which refuses a ring write
@@ -122,32 +124,33 @@ resets run's 21 writes around 400-edge resets, which fail on release
 patch at 1.000, 1.176 and 1.300 ns; the spare stage and its checks (17
 clusters, 446 cells, 0.95% of cell area, every register in reach, every
 spare unchanged at every saved stage, six fault cases failing as they
-must); SIGNOFF PASS of `kmc_spare` (30 groups); both clocks' flops' means
-within 1.1 ps of release 1.1's at every corner; every own check but the
-SRAM lead at FF.
+must); SIGNOFF PASS of `kmc_spare` (30 groups); every own check, 20 of 20
+targets among them, with the SRAM lead at 21.3, 11.8 and 6.9 ps at SS,
+TT and FF (KMC Specification, section 10: each bank balanced against one
+goal at the tree, and each bank's clock buffers sized on sign-off's
+extraction in the repair round) and both clocks' flops' means within 2.5
+ps of release 1.1's.
 
-Closed for the launch wait ECO (release 1.3.1 candidate): the RTL, model
-and bench patch on the base's copy (bench, coverage 100%, mutants 28 of
-30 and 20 of 20, the fault without bit 19 caught); the change made from
-14 gates and one flop on M2 to M5, with the frozen check clean on every
-cell, the fill, the clock tree and every layer from V5 up; equivalence
-with its synthesized netlist (5,926 registers); SIGNOFF PASS of
-`kmc_launch_wait` (30 groups); every own check but the base's SRAM lead.
+Closed for the launch wait ECO (release 1.3.1 candidate) on the base of
+run `spare_2`: the RTL, model and bench patch on the base's copy (bench,
+coverage 100%, mutants 28 of 30 and 20 of 20, the fault without bit 19
+caught); the change made from 14 gates and one flop on M2 to M5, with the
+frozen check clean; equivalence with its synthesized netlist (5,926
+registers); SIGNOFF PASS of `kmc_launch_wait` (30 groups).
 
-Open, in `signoff/pending`:
+Open:
 
-- The SRAM lead of the base at FF is -1.2 ps against 0 to 35 ps (7.3 ps
-  at SS, 1.6 at TT), and the ECO keeps that tree. The core skew and hold
-  are met. A larger aim of the tree's SRAM balance needs the base's chain
-  and the ECO again (`runs/spare.rst`, section 5).
-
-Open without a pending row:
-
-- Neither the base nor the ECO was built by `make signoff` from a clean
-  checkout, and no release bar was run on them. `make signoff` builds and
-  judges all five configurations, the base's chain after the grade's. The
-  `.ci/run` passed on a clean clone of commit `6a98cd6` with an empty
-  HOME in 1,029 s (`runs/spare.rst`, section 4).
+- The launch wait ECO has not been made on the base of run `spare_4`.
+  Its first try stopped in detailed routing (DRT-0255 on a `ring_clk`
+  trunk, whose wires above M5 it may not move), and its second left one
+  M2 short after three routes between a new net and an SRAM data net
+  that passes over a spare's output and has no instance beside the
+  marker. The script now caps each detailed route at 16 iterations and
+  frees a marker's own nets (`runs/launch_wait.rst`, section 4).
+- Neither candidate was built and judged by one `make signoff` from a
+  clean checkout, and no release bar was run on them. Run `clean_18`
+  was stopped after its base's repair round split two banks' SRAM pins
+  (SRAM spread 17.3 ps at SS), which commit `958a26b` mends.
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
