@@ -222,3 +222,18 @@ nets that the marker names as well. The script also leaves out any spare
 with a signal pin under an M2 wire of a net that has wire from V5 up,
 since such a pin cannot be reached; on this base that excludes 35 spares
 of clusters 4, 5, 7, 12 and 15, none of which the change had chosen.
+
+Run lw_9 took the same spares. The loop freed 62 nets in its first round,
+``u_store/bank_data[1686]`` among them, and 12 in its second, and the
+third route left the same short at the same place::
+
+   violation type: Short
+     srcs: net:u_store/bank_data\[1686\] net:u_command/launch_wait_upper_zero
+     bbox = (106.1590, 109.4220) - (106.2230, 109.4400) on Layer M2
+
+so the ECO stopped. The short lies over the output pin of
+``spare_0_nor3_0`` (105.826 to 106.200 um in x), which the new net
+``launch_wait_upper_zero`` drives, and routing the SRAM data net again did
+not move it. The cause was not found in this session. The ECO is
+therefore not made on the base of run spare_4, and release 1.3.1 has no
+layout on it; its figures stand from run lw_5 on run spare_2's base.

@@ -577,6 +577,17 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,931
      - 2026-12-25, 958a26b
+   * - lw_6 to lw_9
+     - launch wait ECO on spare_4: lw_6 stopped with DRT-0255 on a
+       ``ring_clk`` trunk, lw_7 on a Tcl error in the marker loop, lw_8 and
+       lw_9 with one M2 short left after three routes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 1 router marker (lw_8, lw_9)
+     - 5,931
+     - 2026-12-25, 958a26b to 7fe4dc4
 
 2. Records
 ==========
@@ -693,4 +704,6 @@ Each run that decided something has a record of its own, listed below.
        router is held to M5 by its own layer range, and a port is tapped
        through a spare buffer (runs lw_1 to lw_3); on the new base no
        spare comes from the macro halo, the status queue's names pair,
-       and the ECO is signed off (runs lw_4, lw_5)
+       and the ECO is signed off (runs lw_4, lw_5); on the base of run
+       spare_4 the route is capped and the marker loop mended, and one
+       short still stops it (runs lw_6 to lw_9)

@@ -152,7 +152,8 @@ HOME passed in 1,109 s with the machine otherwise idle, against the aim of
 1,200 s. An earlier clone passed in 1,520 s while a layout run and a
 sign-off ran beside it. With the base's bench and the renaming's fault
 case added, a clean clone of commit ``6a98cd6`` passed in 1,029 s, with
-the machine otherwise idle.
+the machine otherwise idle. A clean clone of commit ``7fe4dc4`` passed in
+1,369 s at a lower priority, beside a 7-thread ECO route.
 
 5. Ring write patch (run spare_2)
 =================================

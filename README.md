@@ -142,15 +142,22 @@ Open:
 
 - The launch wait ECO has not been made on the base of run `spare_4`.
   Its first try stopped in detailed routing (DRT-0255 on a `ring_clk`
-  trunk, whose wires above M5 it may not move), and its second left one
-  M2 short after three routes between a new net and an SRAM data net
-  that passes over a spare's output and has no instance beside the
-  marker. The script now caps each detailed route at 16 iterations and
-  frees a marker's own nets (`runs/launch_wait.rst`, section 4).
+  trunk, whose wires above M5 it may not move). The script now caps each
+  detailed route at 16 iterations, frees a marker's own nets as well as
+  its neighbours', and takes no spare with a pin under a frozen net's M2
+  wire, but its last try (run `lw_9`) still left one M2 short after three
+  routes, between the new net on the output of `spare_0_nor3_0` and an
+  SRAM data net, and stopped; the cause was not found
+  (`runs/launch_wait.rst`, section 4). Release 1.3.1's figures stand
+  from run `lw_5` on the earlier base.
 - Neither candidate was built and judged by one `make signoff` from a
   clean checkout, and no release bar was run on them. Run `clean_18`
   was stopped after its base's repair round split two banks' SRAM pins
   (SRAM spread 17.3 ps at SS), which commit `958a26b` mends.
+
+The `.ci/run` passed on a clean clone of commit `7fe4dc4` with an empty
+HOME in 1,369 s, with the launch wait ECO's route running beside it
+(`runs/spare.rst`, section 4).
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
