@@ -237,3 +237,9 @@ so the ECO stopped. The short lies over the output pin of
 not move it. The cause was not found in this session. The ECO is
 therefore not made on the base of run spare_4, and release 1.3.1 has no
 layout on it; its figures stand from run lw_5 on run spare_2's base.
+
+Until the ECO is made and signed off on the base of run spare_4, two
+rows of ``signoff/pending`` list it: ``launch_wait_eco`` (the short that
+run lw_9 left) and ``launch_wait_sram_lead`` (run lw_5's lead of 7.3, 1.6
+and -1.2 ps at SS, TT and FF, on run spare_2's tree, which fails its own
+target check at FF).

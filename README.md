@@ -86,7 +86,7 @@ one clean checkout.
 | Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,161, spares included | 46,207, equal to the base's |
 | Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 328.8 SS, 242.3 TT, 194.2 FF | 337.0 SS, 248.1 TT, 197.7 FF (the base's tree) |
 | Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 45.7 SS, 30.9 TT, 25.0 FF | 48.7 SS, 34.2 TT, 27.8 FF |
-| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 21.3, 18.9, 5.6; lead 11.8 at TT, 6.9 at FF | the base's tree (frozen) |
+| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 21.3, 18.9, 5.6; lead 11.8 at TT, 6.9 at FF | 7.3, 25.9, 6.7; lead 1.6 at TT, **-1.2 at FF (missed)**, run `spare_2`'s tree (frozen) |
 | Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 309.9 / 227.8 / 181.1 (-0.2, -0.2, +0.1) | 311.2 / 228.5 / 181.5 (+1.1, +0.5, +0.5) |
 | Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 130.5 / 97.8 / 79.4 (-2.5, -2.1, -1.9) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) |
 | Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.37% | the base's (no cell added) |
@@ -136,7 +136,10 @@ run `spare_2`: the RTL, model and bench patch on the base's copy (bench,
 coverage 100%, mutants 28 of 30 and 20 of 20, the fault without bit 19
 caught); the change made from 14 gates and one flop on M2 to M5, with the
 frozen check clean; equivalence with its synthesized netlist (5,926
-registers); SIGNOFF PASS of `kmc_launch_wait` (30 groups).
+registers); SIGNOFF PASS of `kmc_launch_wait` (30 groups). Its own
+target check fails (19 of 20 targets): the SRAM lead of run
+`spare_2`'s tree, which the ECO keeps, is -1.2 ps at FF (7.3 at SS, 1.6
+at TT) against 0 to 35 ps.
 
 Open:
 
@@ -149,7 +152,8 @@ Open:
   routes, between the new net on the output of `spare_0_nor3_0` and an
   SRAM data net, and stopped; the cause was not found
   (`runs/launch_wait.rst`, section 4). Release 1.3.1's figures stand
-  from run `lw_5` on the earlier base.
+  from run `lw_5` on the earlier base, whose SRAM lead misses at FF
+  (-1.2 ps). Both misses stand in `signoff/pending`.
 - Neither candidate was built and judged by one `make signoff` from a
   clean checkout, and no release bar was run on them. Run `clean_18`
   was stopped after its base's repair round split two banks' SRAM pins
