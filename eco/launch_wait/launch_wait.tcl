@@ -283,12 +283,15 @@ puts "ECO: spares with a pin under a frozen net's M2 wire, not used: [lsort [dic
 # The nearest free spare of a kind. A flop must be clocked from the wanted
 # port through the tree's buffers alone.
 set used {}
+set lw_refused {}
+set lw_taken [dict create]
 proc lw_take { kind point { clock "" } } {
-  global used
+  global used lw_refused lw_taken
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 } {
+    if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 ||
+         [lsearch -exact $lw_refused $inst] >= 0 } {
       continue
     }
     if { ![lw_free $inst] || [lw_in_halo $inst] || [dict exists $::lw_blocked [$inst getName]] } {
@@ -308,6 +311,7 @@ proc lw_take { kind point { clock "" } } {
     error "ECO: no free spare $kind"
   }
   lappend used $best
+  dict set lw_taken $best [list $kind $point $clock [$best isDoNotTouch]]
   $best setDoNotTouch 0
   puts [format "ECO: %-24s %-22s %6.1f um from its logic" [$best getName] \
     [[$best getMaster] getName] [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
@@ -338,22 +342,29 @@ proc lw_clock_port { inst } {
 # Connections
 # ----------------------------------------------------------------------------
 
+set lw_created [dict create]
 proc lw_new_net { name } {
+  global lw_created
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if { $net == "NULL" } {
     error "ECO: net $name exists already"
   }
+  dict set lw_created $name 1
   return $net
 }
 
 # A tie net is dont_touch, so it is released while a pin leaves it and
 # held again afterwards.
 set touched [dict create]
+set lw_original [dict create]
 proc lw_connect { inst pins } {
-  global touched
+  global touched lw_original
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
+    if { ![dict exists $lw_original [list [$inst getName] $pin]] } {
+      dict set lw_original [list [$inst getName] $pin] $old
+    }
     if { $old != "NULL" } {
       dict set touched [$old getName] $old
       set held [$old isDoNotTouch]
@@ -364,6 +375,45 @@ proc lw_connect { inst pins } {
     $iterm connect $net
     dict set touched [$net getName] $net
   }
+}
+
+# A spare that the router cannot reach gives its connections to the next
+# nearest free spare of its kind, and goes back to its cluster's tie nets
+# with its output open, as the base left it. A flop is not swapped: its
+# QN is a link of its scan chain.
+proc lw_swap { inst } {
+  global used lw_refused lw_taken lw_original touched
+  lassign [dict get $lw_taken $inst] kind point clock held
+  if { $kind eq "flop" } {
+    return ""
+  }
+  lappend lw_refused $inst
+  set used [lsearch -all -inline -exact -not $used $inst]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set key [list [$inst getName] [[$iterm getMTerm] getName]]
+    if { ![dict exists $lw_original $key] } {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] $net
+    dict set touched [$net getName] $net
+    $iterm disconnect
+    set original [dict get $lw_original $key]
+    if { $original != "NULL" } {
+      set net_held [$original isDoNotTouch]
+      $original setDoNotTouch 0
+      $iterm connect $original
+      $original setDoNotTouch $net_held
+      dict set touched [$original getName] $original
+    }
+    dict unset lw_original $key
+  }
+  $inst setDoNotTouch $held
+  set new [lw_take $kind $point $clock]
+  lw_connect $new $pins
+  puts "ECO: [$inst getName] gives its connections to [$new getName]"
+  return $new
 }
 
 set ready_flop   [dict get $found ready]
@@ -474,7 +524,10 @@ global_route -end_incremental
 
 # A marker that stays after a route frees its own nets and the nets beside
 # it that have no wire on the frozen layers, and the route runs again, at
-# most three times.
+# most four times. A spare whose new net a marker names at its pin for the
+# second time is swapped for the next nearest free one (lw_swap). Each
+# marker is its box and the nets that it names; a marker without both is
+# an unparsed report and stops the ECO.
 proc lw_markers { report } {
   set markers {}
   if { ![file exists $report] } {
@@ -483,10 +536,45 @@ proc lw_markers { report } {
   set file [open $report]
   set text [read $file]
   close $file
-  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-    lappend markers [list $x0 $y0 $x1 $y1]
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+  foreach {all srcs x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    set nets {}
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $srcs] {
+      lappend nets $name
+    }
+    lappend markers [list $x0 $y0 $x1 $y1 $nets]
+  }
+  set count [regexp -all {violation type:} $text]
+  if { $count != [llength $markers] } {
+    error "ECO: $count violations in $report, [llength $markers] parsed"
   }
   return $markers
+}
+
+# The spares whose new net a marker names, at a pin within 0.1 um of it
+proc lw_marked_spares { markers } {
+  global used lw_created dbu
+  set found {}
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 nets
+    set bx0 [expr {round(($x0 - 0.1) * $dbu)}]
+    set by0 [expr {round(($y0 - 0.1) * $dbu)}]
+    set bx1 [expr {round(($x1 + 0.1) * $dbu)}]
+    set by1 [expr {round(($y1 + 0.1) * $dbu)}]
+    foreach inst $used {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || ![dict exists $lw_created [$net getName]] || [lsearch -exact $nets [$net getName]] < 0 } {
+          continue
+        }
+        set pin [$iterm getBBox]
+        if { [$pin xMax] >= $bx0 && [$pin xMin] <= $bx1 && [$pin yMax] >= $by0 && [$pin yMin] <= $by1 } {
+          lappend found [$inst getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
 }
 
 # The detailed router follows its layer range, not the guides, so the
@@ -509,6 +597,7 @@ proc lw_drop_guides { } {
 # stops before that, and a marker it leaves goes to the loop below, which
 # routes the nets beside it again.
 set lw_route_iterations 16
+set lw_marked [dict create]
 set report $out/6_eco_drc.rpt
 for {set round 1} {1} {incr round} {
   file delete $report
@@ -520,13 +609,41 @@ for {set round 1} {1} {incr round} {
   if { [llength $markers] == 0 } {
     break
   }
-  if { $round >= 3 } {
+  if { $round >= 4 } {
     error "ECO: [llength $markers] markers after $round routes, the spares cannot make the change on M2 to M5"
   }
   set freed 0
   global_route -start_incremental
+  foreach name [lw_marked_spares $markers] {
+    if { ![dict exists $lw_marked $name] } {
+      dict set lw_marked $name 1
+      continue
+    }
+    set before [dict keys $touched]
+    set new [lw_swap [$block findInst $name]]
+    if { $new eq "" } {
+      continue
+    }
+    dict for {net_name net} $touched {
+      if { [lsearch -exact $before $net_name] >= 0 } {
+        continue
+      }
+      if { [lw_high_wire $net] } {
+        error "ECO: net $net_name has a wire on the frozen layers"
+      }
+    }
+    foreach net_name [dict keys $touched] {
+      set net [dict get $touched $net_name]
+      if { [$net getWire] != "NULL" && ![lw_high_wire $net] &&
+           ([lsearch -exact $before $net_name] < 0 || [dict exists $lw_created $net_name] ||
+            [string match spare_*_tie_* $net_name]) } {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
   foreach marker $markers {
-    lassign $marker x0 y0 x1 y1
+    lassign $marker x0 y0 x1 y1 nets
     set bx0 [expr {round(($x0 - 1) * $dbu)}]
     set by0 [expr {round(($y0 - 1) * $dbu)}]
     set bx1 [expr {round(($x1 + 1) * $dbu)}]
@@ -550,10 +667,7 @@ for {set round 1} {1} {incr round} {
   # The nets of each marker are freed too: a net that only passes through
   # the marker has no instance beside it (a stub of u_store/bank_data[1686]
   # over a spare's output on the base of run spare_4).
-  set file [open $report]
-  set text [read $file]
-  close $file
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+  foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 4}]]] {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
       continue
