@@ -166,9 +166,14 @@ since from its 17th the router rips up every net of a tile that keeps a
 marker, a clock trunk with wires on M6 too, and cannot route it again
 under M5. If markers remain after a route, each marker's own nets and the
 nets of the cells beside it that have no such wire are freed and routed
-again, three rounds at most, and markers after the third round stop the
-ECO. After the route every rerouted net is checked again for a wire from
-V5 up.
+again. A gate spare whose new net a marker names at its pin after two
+routes gives its connections to the next nearest free spare of its kind,
+and goes back to its cluster's tie nets with its output open, as the base
+left it; a flop is not swapped, since its QN is a link of its scan chain.
+The block is routed four times at most, and markers after the fourth
+route stop the ECO, as does a marker report that the script cannot
+parse. After the route every rerouted net is checked again for a wire
+from V5 up.
 
 5. Frozen items
 ===============

@@ -205,9 +205,7 @@ proc lw_in_halo { inst } {
 
 # A spare pin under an M2 wire of a net with wire from V5 up cannot be
 # reached: that net may not be routed again, and the router draws no M1.
-# On the base of run spare_4 a stub of u_store/bank_data[1686] lay over the
-# output of spare_0_nor3_0, and three routes left the short. Such a spare
-# is not taken.
+# Such a spare is not taken.
 proc lw_blocked_spares { } {
   set block [ord::get_db_block]
   set clusters [dict create]
@@ -592,10 +590,8 @@ proc lw_drop_guides { } {
 
 # From its 17th iteration the router rips up every net of a tile that
 # keeps a marker, a clock net with wires above M5 as well, and then cannot
-# route that net again within M2 to M5 (DRT-0255 on a ring_clk trunk at its
-# leaf buffer's pin, beside an M2 short that 16 iterations left). The route
-# stops before that, and a marker it leaves goes to the loop below, which
-# routes the nets beside it again.
+# route that net again within M2 to M5 (DRT-0255). The route stops before
+# that, and a marker it leaves goes to the loop below.
 set lw_route_iterations 16
 set lw_marked [dict create]
 set report $out/6_eco_drc.rpt
@@ -665,8 +661,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   # The nets of each marker are freed too: a net that only passes through
-  # the marker has no instance beside it (a stub of u_store/bank_data[1686]
-  # over a spare's output on the base of run spare_4).
+  # the marker has no instance beside it.
   foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 4}]]] {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
