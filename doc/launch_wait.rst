@@ -164,12 +164,15 @@ them, since they lose the stubs to the pins taken from them. No net with a
 wire from V5 up is freed. Each detailed route stops after 16 iterations,
 since from its 17th the router rips up every net of a tile that keeps a
 marker, a clock trunk with wires on M6 too, and cannot route it again
-under M5. If markers remain after a route, each marker's own nets and the
-nets of the cells beside it that have no such wire are freed and routed
-again. A gate spare whose new net a marker names at its pin after two
-routes gives its connections to the next nearest free spare of its kind,
-and goes back to its cluster's tie nets with its output open, as the base
-left it; a flop is not swapped, since its QN is a link of its scan chain.
+under M5. If markers remain after a route, each marker's own nets and
+every net with a cell pin or a wire within 1 um of it (3 um after the
+second route, 6 um after the third) are freed and routed again, but for
+clock nets, which keep the base's wires, and nets with wire from V5 up. A
+gate spare whose new net a marker names at its pin after the third route,
+as after an earlier one, gives its connections to the next nearest free
+spare of its kind, and goes back to its cluster's tie nets with its output
+open, as the base left it; a flop is not swapped, since its QN is a link
+of its scan chain.
 The block is routed four times at most, and markers after the fourth
 route stop the ECO, as does a marker report that the script cannot
 parse. After the route every rerouted net is checked again for a wire

@@ -520,10 +520,12 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental
 
-# A marker that stays after a route frees its own nets and the nets beside
-# it that have no wire on the frozen layers, and the route runs again, at
-# most four times. A spare whose new net a marker names at its pin for the
-# second time is swapped for the next nearest free one (lw_swap). Each
+# A marker that stays after a route frees its own nets and every net with
+# a cell or a wire within 1, 3 and then 6 um of it that is no clock net and
+# has no wire on the frozen layers, and the route runs again, at most four
+# times. A spare whose
+# new net a marker names at its pin after the third route, as after an
+# earlier one, is swapped for the next nearest free one (lw_swap). Each
 # marker is its box and the nets that it names; a marker without both is
 # an unparsed report and stops the ECO.
 proc lw_markers { report } {
@@ -549,16 +551,55 @@ proc lw_markers { report } {
   return $markers
 }
 
+# A marker's box widened by a margin in um, in database units
+proc lw_box { marker margin } {
+  global dbu
+  lassign $marker x0 y0 x1 y1
+  return [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+               [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+}
+
+# The nets with a wire or via in one of the boxes and none on the frozen
+# layers: nets that only pass by a marker, as well as those of its cells.
+# Clock nets keep the base's wires, so that the clock tree stays the base's.
+proc lw_nets_over { boxes } {
+  set found {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set hit 0
+    $iterator begin $wire
+    while { !$hit && [$iterator getNextPath $path] } {
+      while { !$hit && [$iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if { [$shape xMax] >= $bx0 && [$shape xMin] <= $bx1 && [$shape yMax] >= $by0 && [$shape yMin] <= $by1 } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit && ![lw_high_wire $net] } {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # The spares whose new net a marker names, at a pin within 0.1 um of it
 proc lw_marked_spares { markers } {
-  global used lw_created dbu
+  global used lw_created
   set found {}
   foreach marker $markers {
-    lassign $marker x0 y0 x1 y1 nets
-    set bx0 [expr {round(($x0 - 0.1) * $dbu)}]
-    set by0 [expr {round(($y0 - 0.1) * $dbu)}]
-    set bx1 [expr {round(($x1 + 0.1) * $dbu)}]
-    set by1 [expr {round(($y1 + 0.1) * $dbu)}]
+    lassign [lw_box $marker 0.1] bx0 by0 bx1 by1
+    set nets [lindex $marker 4]
     foreach inst $used {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -602,17 +643,23 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $report -verbose 1 -droute_end_iter $lw_route_iterations
   set markers [lw_markers $report]
   puts "ECO: route $round left [llength $markers] markers"
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 nets
+    puts "ECO: marker ($x0, $y0) - ($x1, $y1): [join $nets {, }]"
+  }
   if { [llength $markers] == 0 } {
     break
   }
   if { $round >= 4 } {
-    error "ECO: [llength $markers] markers after $round routes, the spares cannot make the change on M2 to M5"
+    write_db $out/6_eco_failed.odb
+    error "ECO: [llength $markers] markers after $round routes, the spares cannot make the change on M2 to M5 ($out/6_eco_failed.odb)"
   }
   set freed 0
+  set margin [lindex {1 3 6} [expr {$round - 1}]]
   global_route -start_incremental
   foreach name [lw_marked_spares $markers] {
-    if { ![dict exists $lw_marked $name] } {
-      dict set lw_marked $name 1
+    dict incr lw_marked $name
+    if { $round < 3 || [dict get $lw_marked $name] < 2 } {
       continue
     }
     set before [dict keys $touched]
@@ -638,12 +685,9 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  foreach marker $markers {
-    lassign $marker x0 y0 x1 y1 nets
-    set bx0 [expr {round(($x0 - 1) * $dbu)}]
-    set by0 [expr {round(($y0 - 1) * $dbu)}]
-    set bx1 [expr {round(($x1 + 1) * $dbu)}]
-    set by1 [expr {round(($y1 + 1) * $dbu)}]
+  set boxes [lmap marker $markers {lw_box $marker $margin}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
     foreach inst [$block getInsts] {
       set bbox [$inst getBBox]
       if { [$bbox xMax] < $bx0 || [$bbox xMin] > $bx1 || [$bbox yMax] < $by0 || [$bbox yMin] > $by1 } {
@@ -651,7 +695,8 @@ for {set round 1} {1} {incr round} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
+        if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] == "NULL" ||
+             [lw_high_wire $net] } {
           continue
         }
         odb::dbWire_destroy [$net getWire]
@@ -660,8 +705,8 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  # The nets of each marker are freed too: a net that only passes through
-  # the marker has no instance beside it.
+  # The nets of each marker are freed too, and every net with wire in the
+  # widened box: a net that only passes through has no instance beside it.
   foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 4}]]] {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
@@ -671,10 +716,15 @@ for {set round 1} {1} {incr round} {
     dict set touched [$net getName] $net
     incr freed
   }
+  foreach net [lw_nets_over $boxes] {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr freed
+  }
   if { $freed == 0 } {
     error "ECO: [llength $markers] markers and no neighbouring net that may be routed again"
   }
-  puts "ECO: $freed neighbouring nets routed again"
+  puts "ECO: $freed neighbouring nets routed again, $margin um around each marker"
   global_route -end_incremental
 }
 
