@@ -172,11 +172,17 @@ gate spare whose new net a marker names at its pin after the third route,
 as after an earlier one, gives its connections to the next nearest free
 spare of its kind, and goes back to its cluster's tie nets with its output
 open, as the base left it; a flop is not swapped, since its QN is a link
-of its scan chain.
+of its scan chain. Incremental global routing gives guides only to nets
+whose pins changed, and the detailed router routes only nets with guides,
+so a freed net gets back the guides that it had on the base, inside which
+its base route lies; a net whose guides reach above M5 is not freed, since
+the router stops on them (DRT-0155).
 The block is routed four times at most, and markers after the fourth
 route stop the ECO, as does a marker report that the script cannot
-parse. After the route every rerouted net is checked again for a wire
-from V5 up.
+parse; the database of a stopped ECO is written beside its results for
+study. After the route every rerouted net is checked for a wire, and for
+a wire from V5 up. On the base of run spare_4 the ECO has not yet been
+made.
 
 5. Frozen items
 ===============

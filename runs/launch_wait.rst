@@ -240,6 +240,68 @@ layout on it; its figures stand from run lw_5 on run spare_2's base.
 
 Until the ECO is made and signed off on the base of run spare_4, two
 rows of ``signoff/pending`` list it: ``launch_wait_eco`` (the short that
-run lw_9 left) and ``launch_wait_sram_lead`` (run lw_5's lead of 7.3, 1.6
-and -1.2 ps at SS, TT and FF, on run spare_2's tree, which fails its own
-target check at FF).
+runs lw_9 to lw_13 left) and ``launch_wait_sram_lead`` (run lw_5's lead of
+7.3, 1.6 and -1.2 ps at SS, TT and FF, on run spare_2's tree, which fails
+its own target check at FF).
+
+5. Runs lw_10 to lw_13 on the base of run spare_4
+=================================================
+
+Each of these runs read the base database of run spare_4, which run
+clean_19 rebuilt byte for byte, with the script of the commit named
+below, at 7 threads and at a lower priority beside run clean_19. Each
+took the same 14 gates and one flop as run lw_9, and each of its routes
+left the same one marker::
+
+   violation type: Short
+     srcs: net:u_store/bank_data\[1686\] net:u_command/launch_wait_upper_zero
+     bbox = (106.1590, 109.4220) - (106.2230, 109.4400) on Layer M2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Script
+     - What changed between routes
+     - Result
+   * - lw_10
+     - ``76b3043``
+     - nets of cells within 1 um and the marker's nets freed; after the
+       second route ``spare_0_nor3_0`` gave its connections to
+       ``spare_3_nor3_0``, 42.6 um from the command logic
+     - the marker after four routes
+   * - lw_11
+     - ``f46850f``
+     - every net with a cell pin or wire within 1, 3 and 6 um freed (113,
+       255 and 530 nets), clock nets aside; the swap after the third
+       route
+     - the marker after four routes; 877 nets without wire in the stopped
+       database
+   * - lw_12
+     - ``f46850f`` and one pin of each freed net taken off and put back
+     - stopped by hand in its second route, which had read only 634
+       guides, as in lw_11
+     - not finished
+   * - lw_13
+     - this commit's script
+     - each freed net given back its base guides (2,473 and 6,170 guides
+       in the second and third routes, against 634)
+     - the marker after four routes; 52 nets without wire in the stopped
+       database
+
+The stopped databases show what the markers did not. In run lw_11, after
+the fourth route, ``u_store/bank_data[1686]`` had no wire at all, and
+``launch_wait_upper_zero`` ran from ``spare_3_nor3_0`` on M4 at y = 109.16
+um, nowhere near the marker; 877 nets with two pins or more had no wire,
+against none in the base. Incremental global routing had given the freed
+nets no guides: it reroutes only nets whose pins changed, and the
+detailed router routes only nets with guides. Run lw_13 gives each freed
+net the guides that it had on the base. Its freed nets were then routed
+but for 52 (among them spare tie and scan nets of clusters 2, 3, 7 and 15,
+and nets of the command and broadcast units), and the data net was routed away from
+the marker's place, yet the router reported the same short again. The
+marker no longer matches the database after the second route: the
+detailed router's later calls in one session appear to keep state of
+their own. The next step is to run each detailed route of the ECO in a
+session of its own, which reads the database that the step before wrote.
+

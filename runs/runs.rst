@@ -588,6 +588,29 @@ cells. The runs are listed below.
      - 1 router marker (lw_8, lw_9)
      - 5,931
      - 2026-12-25, 958a26b to 7fe4dc4
+   * - clean_19
+     - ``make signoff`` on a clean clone: SIGNOFF PASS and every own
+       check for releases 1.0, 1.1, the grade and the spare-cell base,
+       figures equal to ``runs/signoff.csv``; the launch wait steps
+       stopped by hand (``clean_19.rst``)
+     - +26.5 (base)
+     - 0
+     - +5.1 (base, FF)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,931 (base)
+     - 2026-12-25, 3d186ee
+   * - lw_10 to lw_13
+     - launch wait ECO on spare_4 with wider freeing, a spare swap and
+       restored guides: the same phantom M2 short after four routes, and
+       nets left without wire (``launch_wait.rst``, section 5)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 1 router marker
+     - 5,931
+     - 2026-12-25, 76b3043 to this commit
 
 2. Records
 ==========
@@ -706,4 +729,11 @@ Each run that decided something has a record of its own, listed below.
        spare comes from the macro halo, the status queue's names pair,
        and the ECO is signed off (runs lw_4, lw_5); on the base of run
        spare_4 the route is capped and the marker loop mended, and one
-       short still stops it (runs lw_6 to lw_9)
+       short still stops it (runs lw_6 to lw_9); freed nets get no guides
+       from incremental global routing, and after its first call the
+       detailed router's markers no longer match the database (runs
+       lw_10 to lw_13)
+   * - ``clean_19.rst``
+     - Releases 1.0 to 1.2.1 and the spare-cell base signed off from one
+       clean checkout with every own check, their figures and the base's
+       database as recorded; the launch wait ECO not made

@@ -519,6 +519,12 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental
+dict for {name net} $touched {
+  if { [$net getWire] == "NULL" && [llength [$net getGuides]] == 0 &&
+       [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    error "ECO: net $name is to be routed and has no guide"
+  }
+}
 
 # A marker that stays after a route frees its own nets and every net with
 # a cell or a wire within 1, 3 and then 6 um of it that is no clock net and
@@ -549,6 +555,48 @@ proc lw_markers { report } {
     error "ECO: $count violations in $report, [llength $markers] parsed"
   }
   return $markers
+}
+
+# A net is freed by destroying its wire. The detailed router routes only
+# nets with guides, and incremental global routing gives guides only to
+# nets whose pins changed, so a freed net gets back the guides that it had
+# on the base (lw_drop_guides keeps them), which its base route lies in. A
+# net whose guides reach above M5 is not freed, since the router stops on
+# them (DRT-0155). A freed net without guides would be left open.
+proc lw_guides_of { net } {
+  global lw_saved_guides
+  set guides [$net getGuides]
+  if { [llength $guides] == 0 && [dict exists $lw_saved_guides [$net getName]] } {
+    return [lmap saved [dict get $lw_saved_guides [$net getName]] {lindex $saved 0}]
+  }
+  return [lmap guide $guides {$guide getLayer}]
+}
+
+proc lw_release { net } {
+  foreach layer [lw_guides_of $net] {
+    if { [$layer getRoutingLevel] > 5 } {
+      return 0
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+proc lw_restore_guides { } {
+  global touched lw_saved_guides
+  dict for {name net} $touched {
+    if { [llength [$net getGuides]] > 0 } {
+      continue
+    }
+    if { [dict exists $lw_saved_guides $name] } {
+      foreach saved [dict get $lw_saved_guides $name] {
+        lassign $saved layer via box congested
+        odb::dbGuide_create $net $layer $via $box $congested
+      }
+    } elseif { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      error "ECO: net $name is to be routed and has no guide"
+    }
+  }
 }
 
 # A marker's box widened by a margin in um, in database units
@@ -620,10 +668,17 @@ proc lw_marked_spares { markers } {
 # range is cut to M2 to M5 for it. It stops on any guide above its top
 # layer (DRT-0155), so the guides of every net that is not routed again
 # are dropped first.
+set lw_saved_guides [dict create]
 proc lw_drop_guides { } {
-  global touched
+  global touched lw_saved_guides
   foreach net [[ord::get_db_block] getNets] {
-    if { ![dict exists $touched [$net getName]] } {
+    if { [dict exists $touched [$net getName]] } {
+      continue
+    }
+    set guides [$net getGuides]
+    if { [llength $guides] > 0 } {
+      dict set lw_saved_guides [$net getName] \
+        [lmap guide $guides {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]}]
       $net clearGuides
     }
   }
@@ -679,8 +734,7 @@ for {set round 1} {1} {incr round} {
       set net [dict get $touched $net_name]
       if { [$net getWire] != "NULL" && ![lw_high_wire $net] &&
            ([lsearch -exact $before $net_name] < 0 || [dict exists $lw_created $net_name] ||
-            [string match spare_*_tie_* $net_name]) } {
-        odb::dbWire_destroy [$net getWire]
+            [string match spare_*_tie_* $net_name]) && [lw_release $net] } {
         incr freed
       }
     }
@@ -696,10 +750,9 @@ for {set round 1} {1} {incr round} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] == "NULL" ||
-             [lw_high_wire $net] } {
+             [lw_high_wire $net] || ![lw_release $net] } {
           continue
         }
-        odb::dbWire_destroy [$net getWire]
         dict set touched [$net getName] $net
         incr freed
       }
@@ -709,15 +762,17 @@ for {set round 1} {1} {incr round} {
   # widened box: a net that only passes through has no instance beside it.
   foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 4}]]] {
     set net [$block findNet $name]
-    if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] } {
+    if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [lw_high_wire $net] ||
+         ![lw_release $net] } {
       continue
     }
-    odb::dbWire_destroy [$net getWire]
     dict set touched [$net getName] $net
     incr freed
   }
   foreach net [lw_nets_over $boxes] {
-    odb::dbWire_destroy [$net getWire]
+    if { [$net getWire] == "NULL" || ![lw_release $net] } {
+      continue
+    }
     dict set touched [$net getName] $net
     incr freed
   }
@@ -726,9 +781,20 @@ for {set round 1} {1} {incr round} {
   }
   puts "ECO: $freed neighbouring nets routed again, $margin um around each marker"
   global_route -end_incremental
+  lw_restore_guides
 }
 
-# Every rerouted net must have stayed under V5
+# Every rerouted net must have a wire, and must have stayed under V5
+set open 0
+dict for {name net} $touched {
+  if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    puts "ECO: $name has no wire"
+    incr open
+  }
+}
+if { $open > 0 } {
+  error "ECO: $open rerouted nets have no wire"
+}
 set high 0
 dict for {name net} $touched {
   if { [lw_high_wire $net] } {

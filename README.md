@@ -27,7 +27,7 @@ built and judged it. The releases are listed below.
 | 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
-| 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS and every own check met in a work folder, not yet from one clean checkout (Status); not released | `spare_4` |
+| 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS and every own check met, from one clean checkout of `3d186ee` (run `clean_19`), whose `make signoff` failed only in the ECO's steps (Status); not released | `clean_19`, `spare_4` |
 | 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | not yet made on the base of `spare_4` (Status); not released | `lw_5` (earlier base) |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
@@ -54,10 +54,10 @@ and 9), by the ring write patch of the base's copy
 (`spare/ring_write.patch`). Release 1.3.1 proves the spare plan by a
 change of metal alone on the base's routed database (KMC Launch Wait
 ECO), and carries the same ring node. Neither is released. The base's figures
-come from run `spare_4`, whose chain up to the threshold-voltage swap is
-that of run `clean_18` (a clean clone of commit `bd0264e`) and whose
-repair round is commit `958a26b`'s, not from one clean checkout (Status).
-No script or patch of an earlier ECO was made unnecessary by the new
+come from run `spare_4`, built in a work folder; run `clean_19`, one
+`make signoff` from a clean clone of commit `3d186ee`, built the same
+final database byte for byte and signed it off with every own check
+(`runs/clean_19.rst`). No script or patch of an earlier ECO was made unnecessary by the new
 layout.
 
 ## Targets
@@ -68,8 +68,8 @@ grade, the spare-cell base and its ECO. Release 1.1's figures are from run
 `clean_16`, which `clean_17` repeated to the recorded digits, the base's
 from run `spare_4` and the ECO's from run `lw_5`, which was made on the
 base of run `spare_2`, before the base's clock tree and repair round were
-built again. The base was built and judged in one work folder, not from
-one clean checkout.
+built again. Run `clean_19` built and judged the base from one clean
+checkout with the same figures.
 
 | Target | Limit | Release 1.1 | Grade `speed_950` | Base `spare` (1.3) | ECO `launch_wait` (1.3.1) |
 |---|---|---|---|---|---|
@@ -110,11 +110,13 @@ of the three configurations.
 ## Status
 
 The figures in this file come from the runs named with them. Releases
-1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`. The
-spare-cell base comes from run `spare_4`: run `clean_18`'s chain from a
-clean clone of commit `bd0264e` up to the threshold-voltage swap, and the
-repair round of commit `958a26b`. The launch wait ECO's figures are from
-run `lw_5`, on the base of run `spare_2`.
+1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`; run
+`clean_19` built them again at commit `3d186ee` with every recorded
+figure equal and release 1.0's final database byte for byte. The
+spare-cell base comes from run `spare_4`, whose final database run
+`clean_19` built again byte for byte from a clean clone of commit
+`3d186ee`. The launch wait ECO's figures are from run `lw_5`, on the base
+of run `spare_2`.
 
 Closed for the spare-cell base (release 1.3 candidate): its own copy with
 release 1.1's patch and the ring write patch, which refuses a ring write
@@ -124,8 +126,10 @@ resets run's 21 writes around 400-edge resets, which fail on release
 patch at 1.000, 1.176 and 1.300 ns; the spare stage and its checks (17
 clusters, 446 cells, 0.95% of cell area, every register in reach, every
 spare unchanged at every saved stage, six fault cases failing as they
-must); SIGNOFF PASS of `kmc_spare` (30 groups); every own check, 20 of 20
-targets among them, with the SRAM lead at 21.3, 11.8 and 6.9 ps at SS,
+must); SIGNOFF PASS of `kmc_spare` (30 groups in run `spare_4`; 29 in
+run `clean_19`, from one clean checkout, where the lock check was not
+applicable because the clone stood outside the work tree, and passed in
+the work tree); every own check, 20 of 20 targets among them, with the SRAM lead at 21.3, 11.8 and 6.9 ps at SS,
 TT and FF (KMC Specification, section 10: each bank balanced against one
 goal at the tree, and each bank's clock buffers sized on sign-off's
 extraction in the repair round) and both clocks' flops' means within 2.5
@@ -144,20 +148,25 @@ at TT) against 0 to 35 ps.
 Open:
 
 - The launch wait ECO has not been made on the base of run `spare_4`.
-  Its first try stopped in detailed routing (DRT-0255 on a `ring_clk`
-  trunk, whose wires above M5 it may not move). The script now caps each
-  detailed route at 16 iterations, frees a marker's own nets as well as
-  its neighbours', and takes no spare with a pin under a frozen net's M2
-  wire, but its last try (run `lw_9`) still left one M2 short after three
-  routes, between the new net on the output of `spare_0_nor3_0` and an
-  SRAM data net, and stopped; the cause was not found
-  (`runs/launch_wait.rst`, section 4). Release 1.3.1's figures stand
-  from run `lw_5` on the earlier base, whose SRAM lead misses at FF
-  (-1.2 ps). Both misses stand in `signoff/pending`.
-- Neither candidate was built and judged by one `make signoff` from a
-  clean checkout, and no release bar was run on them. Run `clean_18`
-  was stopped after its base's repair round split two banks' SRAM pins
-  (SRAM spread 17.3 ps at SS), which commit `958a26b` mends.
+  Runs `lw_6` to `lw_13` stopped in its detailed routing, the last five
+  on one M2 short between the new net at the output of the spare NOR3
+  and an SRAM data net, which stayed at the same place after every
+  route, however many nets around it were freed and with the NOR3
+  swapped for another. The stopped databases show that the marker no
+  longer matched the layout after the first route, and that freed nets
+  were left without wire (877 in `lw_11`; 52 in `lw_13`, once freed nets
+  get back their base guides): the ECO's later detailed routes in one
+  session are not judged by the database they write
+  (`runs/launch_wait.rst`, section 5). The next step is a session of its
+  own for each detailed route. Release 1.3.1's figures stand from run
+  `lw_5` on the earlier base, whose SRAM lead misses at FF (-1.2 ps).
+  Both misses stand in `signoff/pending`.
+- `make signoff` of commit `3d186ee` (run `clean_19`) passed every step
+  but the launch wait ECO's three, which were stopped by hand since its
+  script had failed on the same base. So the base and the releases are
+  signed off from one clean checkout, and the design as a whole is not:
+  the requirements count it signed off only when one `make signoff`
+  passes at every level. No release bar was run on the candidates.
 
 The `.ci/run` passed on a clean clone of commit `7fe4dc4` with an empty
 HOME in 1,369 s, with the launch wait ECO's route running beside it
