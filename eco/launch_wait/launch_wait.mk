@@ -81,12 +81,21 @@ launch_wait-names-fault: $(SPARE_RESULTS)/$(SPARE_BASE)/1_2_yosys.v
 	fi; echo "renaming failed as expected: $$(cat $(LW_DIR)/names_fault.log)"
 
 # The script reads the base's final database alone and takes its
-# constraints as they stand. The chains are the base's.
-$(LW_RESULTS)/6_final.gds: $(LW_NAMED) $(LW_SCRIPT) | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
+# constraints as they stand. The chains are the base's. A route that the
+# script's four rounds leave with markers is finished by the second
+# script in a session of its own.
+LW_ROUTE_SCRIPT := eco/launch_wait/launch_wait_route.tcl
+$(LW_RESULTS)/6_final.gds: $(LW_NAMED) $(LW_SCRIPT) $(LW_ROUTE_SCRIPT) | $(SPARE_RESULTS)/$(SPARE_ECO)/6_final.gds
 	mkdir -p $(LW_LOGS) $(LW_REPORTS)
+	rm -f $(LW_RESULTS)/6_eco_unrouted.odb $(LW_RESULTS)/6_1_fill.odb
 	ECO_IN=$(SPARE_RESULTS)/$(SPARE_ECO) ECO_DB=6_final.odb ECO_OUT=$(LW_RESULTS) \
 	  openroad -exit -no_splash -threads $(SPARE_CORES) $(LW_SCRIPT) \
 	  2>&1 | tee $(LW_LOGS)/6_launch_wait.log
+	if [ -f $(LW_RESULTS)/6_eco_unrouted.odb ]; then \
+	  ECO_IN=$(SPARE_RESULTS)/$(SPARE_ECO) ECO_DB=6_final.odb ECO_OUT=$(LW_RESULTS) \
+	    openroad -exit -no_splash -threads $(SPARE_CORES) $(LW_ROUTE_SCRIPT) \
+	    2>&1 | tee $(LW_LOGS)/6_launch_wait_route.log; fi
+	test -f $(LW_RESULTS)/6_1_fill.odb
 	cp $(SPARE_RESULTS)/$(SPARE_ECO)/6_1_fill.sdc $(LW_RESULTS)/6_1_fill.sdc
 	cp $(SPARE_REPORTS)/$(SPARE_BASE)/scan_chains.txt $(LW_REPORTS)/scan_chains.txt
 	+$(LW_MAKE) flow-do-6_report flow-do-gds

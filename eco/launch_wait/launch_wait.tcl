@@ -690,6 +690,7 @@ proc lw_drop_guides { } {
 # that, and a marker it leaves goes to the loop below.
 set lw_route_iterations 16
 set lw_marked [dict create]
+set lw_unrouted 0
 set report $out/6_eco_drc.rpt
 for {set round 1} {1} {incr round} {
   file delete $report
@@ -706,8 +707,8 @@ for {set round 1} {1} {incr round} {
     break
   }
   if { $round >= 4 } {
-    write_db $out/6_eco_failed.odb
-    error "ECO: [llength $markers] markers after $round routes, the spares cannot make the change on M2 to M5 ($out/6_eco_failed.odb)"
+    set lw_unrouted [llength $markers]
+    break
   }
   set freed 0
   set margin [lindex {1 3 6} [expr {$round - 1}]]
@@ -784,9 +785,17 @@ for {set round 1} {1} {incr round} {
   lw_restore_guides
 }
 
-# Every rerouted net must have a wire, and must have stayed under V5
+# Every rerouted net must have a wire, and must have stayed under V5. A
+# route that four rounds left with markers is finished in a session of its
+# own (launch_wait_route.tcl), since the detailed router's later calls in
+# one session keep state that the database no longer holds: their markers
+# stay where the wires have gone, and nets freed after the first call are
+# not all routed again.
 set open 0
 dict for {name net} $touched {
+  if { $lw_unrouted > 0 } {
+    break
+  }
   if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     puts "ECO: $name has no wire"
     incr open
@@ -819,4 +828,9 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $file
 
-write_db $out/6_1_fill.odb
+if { $lw_unrouted > 0 } {
+  puts "ECO: $lw_unrouted markers after four routes, the route goes on in a session of its own"
+  write_db $out/6_eco_unrouted.odb
+} else {
+  write_db $out/6_1_fill.odb
+}
