@@ -56,10 +56,12 @@ within the 4 um macro halo (``spare_14`` to ``spare_16`` on the base),
 because the SRAM nets crowd M2 to M5 there, and a disturbed SRAM net
 cannot always be routed again under M5. Nor is a spare taken that has a
 signal pin under an M2 wire of a net with wire from V5 up, since the
-router draws no M1 and may not move that net. The spares that the script connected on the base of
-run spare_2 in run lw_5 are listed below with their distance from the
-logic they serve (the ready register for the command side,
-``copy_data[19]`` for the ring side).
+router draws no M1 and may not move that net. The spares that the script
+connected on the base of run spare_4 (runs lw_13 and lw_14) are listed
+below with their distance from the logic they serve (the ready register
+for the command side, ``copy_data[19]`` for the ring side). The route's
+third round gave the NOR3's connections from ``spare_0_nor3_0`` (28.7
+um) to ``spare_3_nor3_0``.
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +79,10 @@ logic they serve (the ready register for the command side,
      - NAND2x1
      - Transfer at the port, inverted
      - 27.3
-   * - ``spare_0_nor3_0``
+   * - ``spare_3_nor3_0``
      - NOR3x1
      - Code bits 3:1 all zero
-     - 28.7
+     - 42.6
    * - ``spare_0_nand2_1``
      - NAND2x1
      - Code 1 (LAUNCH), inverted
@@ -177,12 +179,22 @@ whose pins changed, and the detailed router routes only nets with guides,
 so a freed net gets back the guides that it had on the base, inside which
 its base route lies; a net whose guides reach above M5 is not freed, since
 the router stops on them (DRT-0155).
-The block is routed four times at most, and markers after the fourth
-route stop the ECO, as does a marker report that the script cannot
-parse; the database of a stopped ECO is written beside its results for
-study. After the route every rerouted net is checked for a wire, and for
-a wire from V5 up. On the base of run spare_4 the ECO has not yet been
-made.
+The block is routed four times at most in one session, and a marker
+report that the script cannot parse stops the ECO. After the route every
+rerouted net is checked for a wire from V5 up, and for a wire if the
+route left no marker.
+
+The detailed router's later calls in one session keep state that the
+database no longer holds: on the base of run spare_4 their markers stayed
+where the wires had gone, and some freed nets were not routed again. So
+markers left after the fourth route send the database, as
+``6_eco_unrouted.odb``, to a second script
+(``eco/launch_wait/launch_wait_route.tcl``) in a session of its own. It
+gives every net without wire its base guides, drops the guides of every
+other net, and routes again on M2 to M5. It stops the ECO if the route
+leaves a marker, if a net with two pins or more has no wire, or if a net
+has a wire from V5 up that it had not on the base. On the base of run
+spare_4 the ECO is routed (run lw_14) but not signed off.
 
 5. Frozen items
 ===============

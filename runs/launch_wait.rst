@@ -283,11 +283,18 @@ left the same one marker::
        guides, as in lw_11
      - not finished
    * - lw_13
-     - this commit's script
+     - ``ffe6278``
      - each freed net given back its base guides (2,473 and 6,170 guides
        in the second and third routes, against 634)
      - the marker after four routes; 52 nets without wire in the stopped
        database
+   * - lw_14
+     - ``launch_wait_route.tcl`` of this commit on lw_13's stopped
+       database
+     - a session of its own: the 52 nets without wire given their base
+       guides, every other net's guides dropped
+     - no marker, no net without wire, no net newly from V5 up; SIGNOFF
+       FAIL on setup and the frozen layers
 
 The stopped databases show what the markers did not. In run lw_11, after
 the fourth route, ``u_store/bank_data[1686]`` had no wire at all, and
@@ -302,6 +309,43 @@ and nets of the command and broadcast units), and the data net was routed away f
 the marker's place, yet the router reported the same short again. The
 marker no longer matches the database after the second route: the
 detailed router's later calls in one session appear to keep state of
-their own. The next step is to run each detailed route of the ECO in a
-session of its own, which reads the database that the step before wrote.
+their own.
+
+Run lw_14 therefore finished the route in a fresh session, which reads
+the layout from the database alone (``launch_wait_route.tcl``). On run
+lw_13's stopped database, which is the database that ``launch_wait.tcl``
+now writes as ``6_eco_unrouted.odb`` when its four rounds leave markers,
+it gave the 52 nets without wire their base guides, routed them in 16
+iterations and left no marker (178 violations after the first iteration,
+none at the end). The phantom short was gone: in that database
+``u_store/bank_data[1686]`` runs on M3 at x = 106.39 um past the row, and
+``launch_wait_upper_zero`` runs from ``spare_3_nor3_0`` on M4. Run lw_14's
+change record holds only the 52 nets of the second session, since
+lw_13's script stopped before writing its records.
+
+Sign-off of run lw_14 (``signoff run signoff/kmc_launch_wait.toml``)
+failed in two groups, and the other 28 passed, LVS, routing and the
+deck among them::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.097068 ns (at least 0), cmd_in_data[63] to spare_8_flop_1/D; 1 of 14136 endpoints miss
+   FAIL  frozen       12 of 14 items passed
+           fail layer/V5: 1 changes: clknet_leaf_0_clk_regs (VIA56 gone from 73.02 72.912)
+           fail layer/M6: 1 changes: clknet_leaf_0_clk_regs (VIA56 gone from 73.02 72.912)
+   SIGNOFF FAIL kmc_launch_wait (not signed off): 28 passed; failed: frozen, slack
+
+Both come from the swap of the third round. ``spare_3_nor3_0`` stands at
+(74.3, 72.9) um, so the new net ``launch_wait_upper_zero`` runs about 75
+um to ``spare_0_nand2_1``, and the code bits reach the flag's flop 97 ps
+late at SS. The removed via lies 1.3 um from that spare, where its new
+nets were routed; the route script's own check looks only for nets newly
+on the frozen layers, not for a frozen net that lost a shape, which the
+sign-off frozen check found. The swap answered a marker that the layout
+no longer held, so it is not needed once each route after the first runs
+in a session of its own. The clock report on lw_14's extraction reads an
+SRAM lead of 21.4, 11.9 and 7.0 ps at SS, TT and FF, both clocks' means
+within 10 ps of release 1.1's, hold +4.9 ps; its other own checks were
+not run. The next run routes every round after the first in a session of
+its own, without the swap, and compares every frozen net's shapes with
+the base before sign-off.
 

@@ -610,7 +610,18 @@ cells. The runs are listed below.
      - not run
      - 1 router marker
      - 5,931
-     - 2026-12-25, 76b3043 to this commit
+     - 2026-12-25, 76b3043 to ffe6278
+   * - lw_14
+     - lw_13's database routed again in a session of its own; SIGNOFF
+       FAIL on setup through the swapped NOR3 and on one VIA56 of a
+       clock leaf net
+     - -97.1
+     - not recorded
+     - +4.9
+     - not run
+     - 0 router markers; LVS, routing and the deck passed
+     - 5,931
+     - 2026-12-25, 9923117
 
 2. Records
 ==========
@@ -732,7 +743,9 @@ Each run that decided something has a record of its own, listed below.
        short still stops it (runs lw_6 to lw_9); freed nets get no guides
        from incremental global routing, and after its first call the
        detailed router's markers no longer match the database (runs
-       lw_10 to lw_13)
+       lw_10 to lw_13); a route in a session of its own ends clean, and
+       sign-off fails on the swap's long net and one clock via (run
+       lw_14)
    * - ``clean_19.rst``
      - Releases 1.0 to 1.2.1 and the spare-cell base signed off from one
        clean checkout with every own check, their figures and the base's

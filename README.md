@@ -28,7 +28,7 @@ built and judged it. The releases are listed below.
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
 | 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS and every own check met, from one clean checkout of `3d186ee` (run `clean_19`), whose `make signoff` failed only in the ECO's steps (Status); not released | `clean_19`, `spare_4` |
-| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | not yet made on the base of `spare_4` (Status); not released | `lw_5` (earlier base) |
+| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | made on the base of `spare_4` in run `lw_14`, SIGNOFF FAIL (setup -97.1 ps at SS, one frozen via; Status); not released | `lw_14`; figures `lw_5` (earlier base) |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
@@ -147,7 +147,7 @@ at TT) against 0 to 35 ps.
 
 Open:
 
-- The launch wait ECO has not been made on the base of run `spare_4`.
+- The launch wait ECO is not signed off on the base of run `spare_4`.
   Runs `lw_6` to `lw_13` stopped in its detailed routing, the last five
   on one M2 short between the new net at the output of the spare NOR3
   and an SRAM data net, which stayed at the same place after every
@@ -156,11 +156,19 @@ Open:
   longer matched the layout after the first route, and that freed nets
   were left without wire (877 in `lw_11`; 52 in `lw_13`, once freed nets
   get back their base guides): the ECO's later detailed routes in one
-  session are not judged by the database they write
-  (`runs/launch_wait.rst`, section 5). The next step is a session of its
-  own for each detailed route. Release 1.3.1's figures stand from run
-  `lw_5` on the earlier base, whose SRAM lead misses at FF (-1.2 ps).
-  Both misses stand in `signoff/pending`.
+  session are not judged by the database they write. Run `lw_14` routed
+  `lw_13`'s database again in a session of its own
+  (`eco/launch_wait/launch_wait_route.tcl`) with no marker, and sign-off
+  then failed on two groups: setup at SS, -97.1 ps from
+  `cmd_in_data[63]` to the flag's flop through the swapped NOR3, which
+  stands 42.6 um from the command logic, and the frozen layers, where
+  one VIA56 of a `clk` leaf net beside that spare was removed
+  (`runs/launch_wait.rst`, section 5). Its SRAM lead on sign-off's
+  extraction is 21.4, 11.9 and 7.0 ps. The next run routes each round
+  after the first in a session of its own and takes no swap. Release
+  1.3.1's recorded figures stand from run `lw_5` on the earlier base,
+  whose SRAM lead misses at FF (-1.2 ps). Both misses stand in
+  `signoff/pending`.
 - `make signoff` of commit `3d186ee` (run `clean_19`) passed every step
   but the launch wait ECO's three, which were stopped by hand since its
   script had failed on the same base. So the base and the releases are
