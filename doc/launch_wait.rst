@@ -57,11 +57,9 @@ because the SRAM nets crowd M2 to M5 there, and a disturbed SRAM net
 cannot always be routed again under M5. Nor is a spare taken that has a
 signal pin under an M2 wire of a net with wire from V5 up, since the
 router draws no M1 and may not move that net. The spares that the script
-connected on the base of run spare_4 (runs lw_13 and lw_14) are listed
+connected on the base of run spare_4 (run lw_16) are listed
 below with their distance from the logic they serve (the ready register
-for the command side, ``copy_data[19]`` for the ring side). The route's
-third round gave the NOR3's connections from ``spare_0_nor3_0`` (28.7
-um) to ``spare_3_nor3_0``.
+for the command side, ``copy_data[19]`` for the ring side).
 
 .. list-table::
    :header-rows: 1
@@ -79,10 +77,10 @@ um) to ``spare_3_nor3_0``.
      - NAND2x1
      - Transfer at the port, inverted
      - 27.3
-   * - ``spare_3_nor3_0``
+   * - ``spare_0_nor3_0``
      - NOR3x1
      - Code bits 3:1 all zero
-     - 42.6
+     - 28.7
    * - ``spare_0_nand2_1``
      - NAND2x1
      - Code 1 (LAUNCH), inverted
@@ -166,35 +164,28 @@ them, since they lose the stubs to the pins taken from them. No net with a
 wire from V5 up is freed. Each detailed route stops after 16 iterations,
 since from its 17th the router rips up every net of a tile that keeps a
 marker, a clock trunk with wires on M6 too, and cannot route it again
-under M5. If markers remain after a route, each marker's own nets and
-every net with a cell pin or a wire within 1 um of it (3 um after the
-second route, 6 um after the third) are freed and routed again, but for
-clock nets, which keep the base's wires, and nets with wire from V5 up. A
-gate spare whose new net a marker names at its pin after the third route,
-as after an earlier one, gives its connections to the next nearest free
-spare of its kind, and goes back to its cluster's tie nets with its output
-open, as the base left it; a flop is not swapped, since its QN is a link
-of its scan chain. Incremental global routing gives guides only to nets
-whose pins changed, and the detailed router routes only nets with guides,
-so a freed net gets back the guides that it had on the base, inside which
-its base route lies; a net whose guides reach above M5 is not freed, since
-the router stops on them (DRT-0155).
-The block is routed four times at most in one session, and a marker
-report that the script cannot parse stops the ECO. After the route every
-rerouted net is checked for a wire from V5 up, and for a wire if the
-route left no marker.
+under M5. A marker report that the script cannot parse stops the ECO.
 
-The detailed router's later calls in one session keep state that the
-database no longer holds: on the base of run spare_4 their markers stayed
-where the wires had gone, and some freed nets were not routed again. So
-markers left after the fourth route send the database, as
+If markers remain after that route, each marker's own nets and every net
+with a cell pin or a wire within 1 um of it are freed, but for clock
+nets, which keep the base's wires, and nets with wire from V5 up.
+Incremental global routing gives guides only to nets whose pins changed,
+and the detailed router routes only nets with guides, so a freed net gets
+back the guides that it had on the base, inside which its base route
+lies; a net whose guides reach above M5 is not freed, since the router
+stops on them (DRT-0155). The detailed router's later calls in one
+session keep state that the database no longer holds: on the base of run
+spare_4 their markers stayed where the wires had gone, and some freed
+nets were not routed again. So the database goes, as
 ``6_eco_unrouted.odb``, to a second script
 (``eco/launch_wait/launch_wait_route.tcl``) in a session of its own. It
 gives every net without wire its base guides, drops the guides of every
 other net, and routes again on M2 to M5. It stops the ECO if the route
-leaves a marker, if a net with two pins or more has no wire, or if a net
-has a wire from V5 up that it had not on the base. On the base of run
-spare_4 the ECO is routed (run lw_14) but not signed off.
+leaves a marker, if a net with two pins or more has no wire, if a net has
+a wire from V5 up that it had not on the base, or if a net with wire from
+V5 up on the base has lost or gained a shape on those layers. Before
+either script writes its result, every rerouted net is checked for a wire
+from V5 up.
 
 5. Frozen items
 ===============

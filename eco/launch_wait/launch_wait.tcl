@@ -281,15 +281,12 @@ puts "ECO: spares with a pin under a frozen net's M2 wire, not used: [lsort [dic
 # The nearest free spare of a kind. A flop must be clocked from the wanted
 # port through the tree's buffers alone.
 set used {}
-set lw_refused {}
-set lw_taken [dict create]
 proc lw_take { kind point { clock "" } } {
-  global used lw_refused lw_taken
+  global used
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 ||
-         [lsearch -exact $lw_refused $inst] >= 0 } {
+    if { ![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $used $inst] >= 0 } {
       continue
     }
     if { ![lw_free $inst] || [lw_in_halo $inst] || [dict exists $::lw_blocked [$inst getName]] } {
@@ -309,7 +306,6 @@ proc lw_take { kind point { clock "" } } {
     error "ECO: no free spare $kind"
   }
   lappend used $best
-  dict set lw_taken $best [list $kind $point $clock [$best isDoNotTouch]]
   $best setDoNotTouch 0
   puts [format "ECO: %-24s %-22s %6.1f um from its logic" [$best getName] \
     [[$best getMaster] getName] [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
@@ -354,15 +350,11 @@ proc lw_new_net { name } {
 # A tie net is dont_touch, so it is released while a pin leaves it and
 # held again afterwards.
 set touched [dict create]
-set lw_original [dict create]
 proc lw_connect { inst pins } {
-  global touched lw_original
+  global touched
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
-    if { ![dict exists $lw_original [list [$inst getName] $pin]] } {
-      dict set lw_original [list [$inst getName] $pin] $old
-    }
     if { $old != "NULL" } {
       dict set touched [$old getName] $old
       set held [$old isDoNotTouch]
@@ -373,45 +365,6 @@ proc lw_connect { inst pins } {
     $iterm connect $net
     dict set touched [$net getName] $net
   }
-}
-
-# A spare that the router cannot reach gives its connections to the next
-# nearest free spare of its kind, and goes back to its cluster's tie nets
-# with its output open, as the base left it. A flop is not swapped: its
-# QN is a link of its scan chain.
-proc lw_swap { inst } {
-  global used lw_refused lw_taken lw_original touched
-  lassign [dict get $lw_taken $inst] kind point clock held
-  if { $kind eq "flop" } {
-    return ""
-  }
-  lappend lw_refused $inst
-  set used [lsearch -all -inline -exact -not $used $inst]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set key [list [$inst getName] [[$iterm getMTerm] getName]]
-    if { ![dict exists $lw_original $key] } {
-      continue
-    }
-    set net [$iterm getNet]
-    lappend pins [[$iterm getMTerm] getName] $net
-    dict set touched [$net getName] $net
-    $iterm disconnect
-    set original [dict get $lw_original $key]
-    if { $original != "NULL" } {
-      set net_held [$original isDoNotTouch]
-      $original setDoNotTouch 0
-      $iterm connect $original
-      $original setDoNotTouch $net_held
-      dict set touched [$original getName] $original
-    }
-    dict unset lw_original $key
-  }
-  $inst setDoNotTouch $held
-  set new [lw_take $kind $point $clock]
-  lw_connect $new $pins
-  puts "ECO: [$inst getName] gives its connections to [$new getName]"
-  return $new
 }
 
 set ready_flop   [dict get $found ready]
@@ -526,14 +479,13 @@ dict for {name net} $touched {
   }
 }
 
-# A marker that stays after a route frees its own nets and every net with
-# a cell or a wire within 1, 3 and then 6 um of it that is no clock net and
-# has no wire on the frozen layers, and the route runs again, at most four
-# times. A spare whose
-# new net a marker names at its pin after the third route, as after an
-# earlier one, is swapped for the next nearest free one (lw_swap). Each
-# marker is its box and the nets that it names; a marker without both is
-# an unparsed report and stops the ECO.
+# A marker that stays after the route frees its own nets and every net with
+# a cell or a wire within 1 um of it that is no clock net and has no wire
+# on the frozen layers. The detailed router's later calls in one session
+# keep state that the database no longer holds, so the route goes on in a
+# session of its own (launch_wait_route.tcl). Each marker is its box and
+# the nets that it names; a marker without both is an unparsed report and
+# stops the ECO.
 proc lw_markers { report } {
   set markers {}
   if { ![file exists $report] } {
@@ -641,29 +593,6 @@ proc lw_nets_over { boxes } {
   return $found
 }
 
-# The spares whose new net a marker names, at a pin within 0.1 um of it
-proc lw_marked_spares { markers } {
-  global used lw_created
-  set found {}
-  foreach marker $markers {
-    lassign [lw_box $marker 0.1] bx0 by0 bx1 by1
-    set nets [lindex $marker 4]
-    foreach inst $used {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net == "NULL" || ![dict exists $lw_created [$net getName]] || [lsearch -exact $nets [$net getName]] < 0 } {
-          continue
-        }
-        set pin [$iterm getBBox]
-        if { [$pin xMax] >= $bx0 && [$pin xMin] <= $bx1 && [$pin yMax] >= $by0 && [$pin yMin] <= $by1 } {
-          lappend found [$inst getName]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
 # The detailed router follows its layer range, not the guides, so the
 # range is cut to M2 to M5 for it. It stops on any guide above its top
 # layer (DRT-0155), so the guides of every net that is not routed again
@@ -689,7 +618,7 @@ proc lw_drop_guides { } {
 # route that net again within M2 to M5 (DRT-0255). The route stops before
 # that, and a marker it leaves goes to the loop below.
 set lw_route_iterations 16
-set lw_marked [dict create]
+set lw_session_routes 1
 set lw_unrouted 0
 set report $out/6_eco_drc.rpt
 for {set round 1} {1} {incr round} {
@@ -706,40 +635,9 @@ for {set round 1} {1} {incr round} {
   if { [llength $markers] == 0 } {
     break
   }
-  if { $round >= 4 } {
-    set lw_unrouted [llength $markers]
-    break
-  }
   set freed 0
-  set margin [lindex {1 3 6} [expr {$round - 1}]]
+  set margin 1
   global_route -start_incremental
-  foreach name [lw_marked_spares $markers] {
-    dict incr lw_marked $name
-    if { $round < 3 || [dict get $lw_marked $name] < 2 } {
-      continue
-    }
-    set before [dict keys $touched]
-    set new [lw_swap [$block findInst $name]]
-    if { $new eq "" } {
-      continue
-    }
-    dict for {net_name net} $touched {
-      if { [lsearch -exact $before $net_name] >= 0 } {
-        continue
-      }
-      if { [lw_high_wire $net] } {
-        error "ECO: net $net_name has a wire on the frozen layers"
-      }
-    }
-    foreach net_name [dict keys $touched] {
-      set net [dict get $touched $net_name]
-      if { [$net getWire] != "NULL" && ![lw_high_wire $net] &&
-           ([lsearch -exact $before $net_name] < 0 || [dict exists $lw_created $net_name] ||
-            [string match spare_*_tie_* $net_name]) && [lw_release $net] } {
-        incr freed
-      }
-    }
-  }
   set boxes [lmap marker $markers {lw_box $marker $margin}]
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
@@ -783,11 +681,15 @@ for {set round 1} {1} {incr round} {
   puts "ECO: $freed neighbouring nets routed again, $margin um around each marker"
   global_route -end_incremental
   lw_restore_guides
+  if { $round >= $lw_session_routes } {
+    set lw_unrouted [llength $markers]
+    break
+  }
 }
 
 # Every rerouted net must have a wire, and must have stayed under V5. A
-# route that four rounds left with markers is finished in a session of its
-# own (launch_wait_route.tcl), since the detailed router's later calls in
+# route that left markers is finished in a session of its own
+# (launch_wait_route.tcl), since the detailed router's later calls in
 # one session keep state that the database no longer holds: their markers
 # stay where the wires have gone, and nets freed after the first call are
 # not all routed again.
@@ -829,7 +731,7 @@ foreach name [lsort [dict keys $touched]] {
 close $file
 
 if { $lw_unrouted > 0 } {
-  puts "ECO: $lw_unrouted markers after four routes, the route goes on in a session of its own"
+  puts "ECO: $lw_unrouted markers after the route, the route goes on in a session of its own"
   write_db $out/6_eco_unrouted.odb
 } else {
   write_db $out/6_1_fill.odb

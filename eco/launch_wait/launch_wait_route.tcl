@@ -44,6 +44,37 @@ proc lw_high_wire { net } {
   return 0
 }
 
+# A net's wire and via shapes on the frozen layers, as text
+proc lw_frozen_shapes { net } {
+  global frozen_layers
+  set shapes {}
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $shapes
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      set layer [[$path_shape cget -layer] getName]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via != "NULL" } {
+          set layer "[$via getName]:$layer"
+        }
+      }
+      set top [lindex [split $layer :] end]
+      if { [lsearch -exact $frozen_layers $top] >= 0 || [string match *56* $layer] } {
+        lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
 proc lw_pins { net } {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
@@ -116,8 +147,21 @@ foreach net [$block getNets] {
     }
   }
 }
-if { $open > 0 || $high > 0 } {
-  error "ECO: $open nets without wire, $high nets newly on the frozen layers"
+# Every net that has wire on the frozen layers on the base keeps each of
+# those shapes
+set moved 0
+foreach base_net [$base getNets] {
+  if { [$base_net isSpecial] || ![lw_high_wire $base_net] } {
+    continue
+  }
+  set net [$block findNet [$base_net getName]]
+  if { $net == "NULL" || [lw_frozen_shapes $net] ne [lw_frozen_shapes $base_net] } {
+    puts "ECO: [$base_net getName] changed on the frozen layers"
+    incr moved
+  }
+}
+if { $open > 0 || $high > 0 || $moved > 0 } {
+  error "ECO: $open nets without wire, $high nets newly on the frozen layers, $moved frozen nets changed there"
 }
 
 set file [open $out/6_eco_changes.txt a]
