@@ -289,7 +289,7 @@ left the same one marker::
      - the marker after four routes; 52 nets without wire in the stopped
        database
    * - lw_14
-     - ``launch_wait_route.tcl`` of this commit on lw_13's stopped
+     - ``launch_wait_route.tcl`` of ``9923117`` on lw_13's stopped
        database
      - a session of its own: the 52 nets without wire given their base
        guides, every other net's guides dropped
@@ -345,7 +345,44 @@ no longer held, so it is not needed once each route after the first runs
 in a session of its own. The clock report on lw_14's extraction reads an
 SRAM lead of 21.4, 11.9 and 7.0 ps at SS, TT and FF, both clocks' means
 within 10 ps of release 1.1's, hold +4.9 ps; its other own checks were
-not run. The next run routes every round after the first in a session of
-its own, without the swap, and compares every frozen net's shapes with
-the base before sign-off.
+not run.
 
+6. Run lw_16 on the base of run spare_4
+=======================================
+
+Run lw_16 made the ECO with the scripts of commit ``71c5673``: one
+detailed route in the ECO's session, then, since that route left the
+known marker, the marker's nets and every net with a cell pin or wire
+within 1 um freed (113 nets) with their base guides, and the route
+finished by ``launch_wait_route.tcl`` in a session of its own. It took
+the same 14 gates and one flop as run lw_9, ``spare_0_nor3_0`` among
+them, with no swap. The second session's route went from 826
+violations after its first iteration to none, and its checks found no
+net without wire and no shape changed on the frozen layers. That shape
+check, run alone on run lw_14's routed database, failed on
+``clknet_leaf_0_clk_regs`` as sign-off had.
+
+Sign-off passed (``signoff run signoff/kmc_launch_wait.toml --record``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       14 of 14 items passed
+   SIGNOFF PASS kmc_launch_wait: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup is +26.5, +179.1 and +238.9 ps at SS, TT and FF, hold +13.7, +9.2
+and +5.0 ps, power 61.00 mW at the workload (estimate). Every own check
+passed, each run as its own target with the ECO's files (views, scan
+shift of 9 chains in 805 cycles, four-state run, clock report with the
+latency against release 1.1's table, pin table, 20 of 20 targets, view
+check): ``make launch_wait-checks`` would have laid the base out again,
+since its order-only base layout counts its sources' copy by date. The
+clock report gives the base's figures (SRAM lead 21.3, 11.8 and 6.9 ps at
+SS, TT and FF, core skew 45.7 ps at SS, ``clk`` means within 0.2 ps and
+``ring_clk`` means within 2.7 ps of release 1.1's). The run was made and
+judged in the work folder, not from one clean checkout.
+
+
+With this run the rows ``launch_wait_eco`` and ``launch_wait_sram_lead``
+left ``signoff/pending``. The row ``make_signoff`` lists what stays open:
+no ``make signoff`` from one clean checkout has yet passed with this ECO.
+Sign-off's ``--record`` wrote the run's figures to ``runs/signoff.csv``
+(setup +26.5 ps, hold +5.0 ps, wire length 701,331 um).

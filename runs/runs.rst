@@ -622,6 +622,17 @@ cells. The runs are listed below.
      - 0 router markers; LVS, routing and the deck passed
      - 5,931
      - 2026-12-25, 9923117
+   * - lw_16
+     - launch wait ECO on spare_4: one route in the ECO's session, the
+       second in a session of its own, no swap; SIGNOFF PASS (30 groups)
+       and every own check
+     - +26.5
+     - 0
+     - +5.0 (FF)
+     - not run
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,931
+     - 2026-12-25, 71c5673
 
 2. Records
 ==========
@@ -745,7 +756,7 @@ Each run that decided something has a record of its own, listed below.
        detailed router's markers no longer match the database (runs
        lw_10 to lw_13); a route in a session of its own ends clean, and
        sign-off fails on the swap's long net and one clock via (run
-       lw_14)
+       lw_14); without the swap the ECO signs off (run lw_16)
    * - ``clean_19.rst``
      - Releases 1.0 to 1.2.1 and the spare-cell base signed off from one
        clean checkout with every own check, their figures and the base's

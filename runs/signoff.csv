@@ -31,19 +31,19 @@ kmc_command_error,timed_endpoints,29390
 kmc_command_error,wire_length_um,707706
 kmc_launch_wait,bench_broadcasts_per_cycle,1
 kmc_launch_wait,broadcast_rate_mhz,850.34
-kmc_launch_wait,cell_area_um2,5932.86
+kmc_launch_wait,cell_area_um2,5930.98
 kmc_launch_wait,core_area_um2,69149.8
 kmc_launch_wait,die_area_um2,69741.4
 kmc_launch_wait,excepted_endpoints,812
 kmc_launch_wait,exceptions,6
-kmc_launch_wait,hold_slack_ns,0.005306
+kmc_launch_wait,hold_slack_ns,0.005021
 kmc_launch_wait,max_delays_ns,11.176
 kmc_launch_wait,period_ns,1.176
-kmc_launch_wait,power_mw,61.0142
-kmc_launch_wait,setup_slack_ns,0.01996
+kmc_launch_wait,power_mw,61.0039
+kmc_launch_wait,setup_slack_ns,0.026525
 kmc_launch_wait,synth_cells,39306
 kmc_launch_wait,timed_endpoints,29468
-kmc_launch_wait,wire_length_um,702125
+kmc_launch_wait,wire_length_um,701331
 kmc_spare,bench_broadcasts_per_cycle,1
 kmc_spare,broadcast_rate_mhz,850.34
 kmc_spare,cell_area_um2,5930.98

@@ -28,7 +28,7 @@ built and judged it. The releases are listed below.
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
 | 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS and every own check met, from one clean checkout of `3d186ee` (run `clean_19`), whose `make signoff` failed only in the ECO's steps (Status); not released | `clean_19`, `spare_4` |
-| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | made on the base of `spare_4` in run `lw_14`, SIGNOFF FAIL (setup -97.1 ps at SS, one frozen via; Status); not released | `lw_14`; figures `lw_5` (earlier base) |
+| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | SIGNOFF PASS and every own check met on the base of `spare_4` in a work folder (run `lw_16`, commit `71c5673`), not yet from one clean checkout (Status); not released | `lw_16` |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
@@ -66,9 +66,8 @@ The targets of the requirements are listed below for release 1.1, the
 grade, the spare-cell base and its ECO. Release 1.1's figures are from run
 `command_error_3`, which `clean_14` repeated, the grade's from run
 `clean_16`, which `clean_17` repeated to the recorded digits, the base's
-from run `spare_4` and the ECO's from run `lw_5`, which was made on the
-base of run `spare_2`, before the base's clock tree and repair round were
-built again. Run `clean_19` built and judged the base from one clean
+from run `spare_4` and the ECO's from run `lw_16`, made on that base in
+the work folder with the scripts of commit `71c5673`. Run `clean_19` built and judged the base from one clean
 checkout with the same figures.
 
 | Target | Limit | Release 1.1 | Grade `speed_950` | Base `spare` (1.3) | ECO `launch_wait` (1.3.1) |
@@ -76,25 +75,25 @@ checkout with the same figures.
 | `clk` period | 1.176 ns; grade 1.052 ns | 1.176 ns | 1.052 ns | 1.176 ns | 1.176 ns |
 | Throughput | 1 broadcast per cycle | 1.000, 850 M/s (bench) | 1.000, 950.6 M/s (bench at 1.052 ns) | 1.000, 850 M/s (bench) | 1.000, 850 M/s (bench) |
 | Branch loop, condition pins to target pins | at most 7 cycles | 6 cycles | 6 cycles (same RTL) | 6 cycles (same RTL) | 6 cycles (same RTL) |
-| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +26.5 ps SS, +201.8 TT, +258.9 FF | +20.0 ps SS, +166.4 TT, +237.2 FF |
-| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +13.4 ps SS, +9.2 TT, +5.1 FF | +12.4 ps SS, +11.4 TT, +5.3 FF |
+| Setup, all modes and corners | slack >= 0 | +25.7 ps SS, +172.1 TT, +245.9 FF | +14.6 ps SS, +147.4 TT, +209.8 FF | +26.5 ps SS, +201.8 TT, +258.9 FF | +26.5 ps SS, +179.1 TT, +238.9 FF |
+| Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +13.4 ps SS, +9.2 TT, +5.1 FF | +13.7 ps SS, +9.2 TT, +5.0 FF |
 | Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass | pass | pass |
 | DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same | the same | the same |
-| Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | 1.56% |
-| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.00 mW at 850 MHz (estimate) | 61.01 mW at 850 MHz (estimate) |
+| Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | pass (sign-off `ir`; figure not read for `lw_16`) |
+| Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.00 mW at 850 MHz (estimate) | 61.00 mW at 850 MHz (estimate) |
 | Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) | equal (pin-check, frozen check against 1.1's database) | equal to the base's (frozen check) |
-| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,161, spares included | 46,207, equal to the base's |
-| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 328.8 SS, 242.3 TT, 194.2 FF | 337.0 SS, 248.1 TT, 197.7 FF (the base's tree) |
-| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 45.7 SS, 30.9 TT, 25.0 FF | 48.7 SS, 34.2 TT, 27.8 FF |
-| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 21.3, 18.9, 5.6; lead 11.8 at TT, 6.9 at FF | 7.3, 25.9, 6.7; lead 1.6 at TT, **-1.2 at FF (missed)**, run `spare_2`'s tree (frozen) |
-| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 309.9 / 227.8 / 181.1 (-0.2, -0.2, +0.1) | 311.2 / 228.5 / 181.5 (+1.1, +0.5, +0.5) |
-| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 130.5 / 97.8 / 79.4 (-2.5, -2.1, -1.9) | 133.0 / 99.4 / 80.6 (+0.0, -0.5, -0.7) |
+| Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,161, spares included | 46,161, equal to the base's |
+| Core clock insertion delay | at most 350 ps | 333.2 SS, 244.1 TT, 197.6 FF | 341.3 SS, 249.4 TT, 200.4 FF | 328.8 SS, 242.3 TT, 194.2 FF | 328.8 SS, 242.3 TT, 194.2 FF (the base's tree) |
+| Core skew, flops and SRAM clock pins | at most 80 ps | 49.7 SS, 30.9 TT, 27.4 FF | 63.4 SS, 38.5 TT, 31.9 FF | 45.7 SS, 30.9 TT, 25.0 FF | 45.7 SS, 30.9 TT, 25.0 FF |
+| Skew split: SRAM lead, late flop spread, SRAM spread (SS) | 0 to 35, 30, 12 ps | 14.7, 23.2, 11.8 | 30.0, 27.1, 4.7 | 21.3, 18.9, 5.6; lead 11.8 at TT, 6.9 at FF | 21.3, 18.9, 5.6; lead 11.8 at TT, 6.9 at FF (the base's tree) |
+| Flops' mean of `clk`, SS / TT / FF | within 10 ps of release 1.1's | 310.1 / 228.0 / 181.0 | 314.2 / 232.0 / 185.5 (+4.1, +4.0, +4.5) | 309.9 / 227.8 / 181.1 (-0.2, -0.2, +0.1) | 309.9 / 227.8 / 181.1 (-0.2, -0.2, +0.1) |
+| Flops' mean of `ring_clk`, SS / TT / FF | within 10 ps of release 1.1's | 133.0 / 99.9 / 81.3 | 135.6 / 103.3 / 84.9 (+2.6, +3.4, +3.6) | 130.5 / 97.8 / 79.4 (-2.5, -2.1, -1.9) | 130.3 / 97.6 / 79.3 (-2.7, -2.3, -2.0) |
 | Hold buffers | under 10% of cell area | 4.79% | 5.07% | 4.37% | the base's (no cell added) |
 | SLVT share | at most 32% of cells | 17.0% | 18.6% | 15.6% | the base's |
 | Scan shift | every chain intact | 9 chains, 801 cycles | 9 chains (8 of 704 flops, 253 on ring_clk), 800 cycles | 9 chains (708 and 709 flops, 257 on ring_clk), 805 cycles | the base's chains, 805 cycles |
 | Four-state run, outputs after reset | none unknown | pass | pass | pass (RTL, no spares in it) | pass (RTL) |
 | Hand-off views | equal to the block | pass | pass (netlist `84f7fedcc2715500`) | pass | pass |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 | pass, 8 runs, the resets run with 21 ring writes around core resets; 100%, 100%; 28 of 30, 20 of 20 | pass, 9 runs; 100%, 100%; 28 of 30, 20 of 20 |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100%, 100%; 28 of 30, 20 of 20 | pass (run `clean_17`); 100%, 100%; 28 of 30, 20 of 20 | pass, 8 runs, the resets run with 21 ring writes around core resets; 100%, 100%; 28 of 30, 20 of 20 | pass (run `lw_16`); 100%, 100%; 28 of 30, 20 of 20 |
 | Gate simulation | every run on both netlists | pass | pass (run `clean_17`) | pass | pass (18 of 18) |
 | Equivalence with the synthesized netlist | proved | pass | pass | pass | pass (5,926 registers, status queue under the base's names) |
 | Spare cells | at most 2% of cell area; every register within reach of a cluster of its clock | - | - | 17 clusters, 446 cells, 0.95%; farthest register 35.6 um (clk, reach 40), 94.9 um (ring_clk, reach 100) | 14 gates and 1 flop of clusters 0, 8 and 9 used, within 38.7 um |
@@ -115,8 +114,9 @@ The figures in this file come from the runs named with them. Releases
 figure equal and release 1.0's final database byte for byte. The
 spare-cell base comes from run `spare_4`, whose final database run
 `clean_19` built again byte for byte from a clean clone of commit
-`3d186ee`. The launch wait ECO's figures are from run `lw_5`, on the base
-of run `spare_2`.
+`3d186ee`. The launch wait ECO's figures are from run `lw_16`, on the
+base of run `spare_4`, made and judged in the work folder with the
+scripts of commit `71c5673`.
 
 Closed for the spare-cell base (release 1.3 candidate): its own copy with
 release 1.1's patch and the ring write patch, which refuses a ring write
@@ -136,49 +136,36 @@ extraction in the repair round) and both clocks' flops' means within 2.5
 ps of release 1.1's.
 
 Closed for the launch wait ECO (release 1.3.1 candidate) on the base of
-run `spare_2`: the RTL, model and bench patch on the base's copy (bench,
+run `spare_4`: the RTL, model and bench patch on the base's copy (bench,
 coverage 100%, mutants 28 of 30 and 20 of 20, the fault without bit 19
-caught); the change made from 14 gates and one flop on M2 to M5, with the
-frozen check clean; equivalence with its synthesized netlist (5,926
-registers); SIGNOFF PASS of `kmc_launch_wait` (30 groups). Its own
-target check fails (19 of 20 targets): the SRAM lead of run
-`spare_2`'s tree, which the ECO keeps, is -1.2 ps at FF (7.3 at SS, 1.6
-at TT) against 0 to 35 ps.
+caught); the change made from 14 gates and one flop on M2 to M5 (run
+`lw_16`), with one detailed route in the ECO's session and the next in a
+session of its own (`eco/launch_wait/launch_wait_route.tcl`), since the
+router's later calls in one session do not follow the database (runs
+`lw_9` to `lw_14`, `runs/launch_wait.rst`, sections 5 and 6); SIGNOFF
+PASS of `kmc_launch_wait` (30 groups), the frozen check among them;
+every own check, 20 of 20 targets among them, with the base's SRAM lead
+of 21.3, 11.8 and 6.9 ps. The own checks ran one by one with the ECO's
+files, since `make launch_wait-checks` would have laid the base out again
+(its order-only base layout counts the sources' copy by date).
 
 Open:
 
-- The launch wait ECO is not signed off on the base of run `spare_4`.
-  Runs `lw_6` to `lw_13` stopped in its detailed routing, the last five
-  on one M2 short between the new net at the output of the spare NOR3
-  and an SRAM data net, which stayed at the same place after every
-  route, however many nets around it were freed and with the NOR3
-  swapped for another. The stopped databases show that the marker no
-  longer matched the layout after the first route, and that freed nets
-  were left without wire (877 in `lw_11`; 52 in `lw_13`, once freed nets
-  get back their base guides): the ECO's later detailed routes in one
-  session are not judged by the database they write. Run `lw_14` routed
-  `lw_13`'s database again in a session of its own
-  (`eco/launch_wait/launch_wait_route.tcl`) with no marker, and sign-off
-  then failed on two groups: setup at SS, -97.1 ps from
-  `cmd_in_data[63]` to the flag's flop through the swapped NOR3, which
-  stands 42.6 um from the command logic, and the frozen layers, where
-  one VIA56 of a `clk` leaf net beside that spare was removed
-  (`runs/launch_wait.rst`, section 5). Its SRAM lead on sign-off's
-  extraction is 21.4, 11.9 and 7.0 ps. The next run routes each round
-  after the first in a session of its own and takes no swap. Release
-  1.3.1's recorded figures stand from run `lw_5` on the earlier base,
-  whose SRAM lead misses at FF (-1.2 ps). Both misses stand in
-  `signoff/pending`.
-- `make signoff` of commit `3d186ee` (run `clean_19`) passed every step
-  but the launch wait ECO's three, which were stopped by hand since its
-  script had failed on the same base. So the base and the releases are
-  signed off from one clean checkout, and the design as a whole is not:
-  the requirements count it signed off only when one `make signoff`
-  passes at every level. No release bar was run on the candidates.
+- Neither candidate is signed off by one `make signoff` that passes at
+  every level. Run `clean_19` (commit `3d186ee`) passed every step but
+  the launch wait ECO's three, which were stopped by hand since that
+  commit's ECO script could not make the change; the ECO of commit
+  `71c5673` was made and signed off in the work folder only. The miss
+  stands in `signoff/pending`. No release bar was run on the candidates.
+- The `make` rules redo a configuration's source copy by date, and the
+  copy then counts as newer than layouts built from it, so a target that
+  names a layout as an order-only prerequisite can start that chain
+  again.
 
-The `.ci/run` passed on a clean clone of commit `7fe4dc4` with an empty
-HOME in 1,369 s, with the launch wait ECO's route running beside it
-(`runs/spare.rst`, section 4).
+The `.ci/run` passed on a clean clone of commit `4a62238` with an empty
+HOME in 1,226 s, with the launch wait ECO's runs beside it; the commits
+after it change the ECO's scripts, records and documents, which CI does
+not run.
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
