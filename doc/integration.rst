@@ -11,9 +11,10 @@ top-right quadrant of the bounding box, holds the stream buffer block of
 the same core. The outline and every pin position are given in the KMC
 Specification, section 9.
 
-Two releases of the block exist, listed below, a 950 MHz speed grade
-of release 1.1 (section 6), and a spare-cell base of release 1.1 with a
-metal-only ECO on it (section 7). Release 1.1 is an ECO on
+The releases of the block at 850 MHz are listed below; a 950 MHz speed
+grade of release 1.1 is described in section 6, and the spare-cell base
+(release 1.3) and its metal-only ECO (release 1.3.1) in section 7.
+Release 1.1 is an ECO on
 the routed database of release 1.0 (KMC Command Error ECO), so its
 outline, pins, pin order, placement and clock tree are those of release
 1.0, with two registers and 15 gates added in fill sites.
@@ -30,15 +31,25 @@ outline, pins, pin order, placement and clock tree are those of release
    * - 1.1
      - Bit 18 is the command error flag (KMC Interface, section 7.3)
      - ``make command_error-checks`` (``build/command_error/views``)
+   * - 1.3
+     - As 1.1, except that a ring write whose request reaches the core
+       during a core reset is refused or written once after the reset;
+       the first signed-off release with this ring node
+     - ``make spare-checks`` (``build/spare/views``)
+   * - 1.3.1
+     - As 1.3, with bit 19 of the status word the launch wait flag
+     - ``make launch_wait-checks`` (``build/launch_wait/views``)
 
-The command port, its records and latencies, the broadcast, the ring
-packets and every other status bit are the same in both releases. Releases
+Apart from the differences listed, the command port, its records and
+latencies, the broadcast, the ring packets and the status word are the
+same in all four releases. Releases
 1.0, 1.1 and 1.2.1 answer a ring write whose request reaches the core
 during a core reset as taken, and lose it. From release 1.3 such a write
 is refused or written once after the reset (KMC Interface, section 9). Scan
 chain 0 holds two more flops in release 1.1 (705), so a shift takes 801
-cycles. The clock latencies, skews and power of sections 3 and 5 hold for
-both: run command_error_3 measured the same clock figures at every corner
+cycles (805 in releases 1.3 and 1.3.1, section 7). The clock latencies,
+skews and power of sections 3 and 5 hold for releases 1.0 and 1.1: run
+command_error_3 measured the same clock figures at every corner
 and 61.08 mW against 61.07 mW.
 
 2. Views

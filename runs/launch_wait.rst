@@ -386,3 +386,10 @@ left ``signoff/pending``. The row ``make_signoff`` lists what stays open:
 no ``make signoff`` from one clean checkout has yet passed with this ECO.
 Sign-off's ``--record`` wrote the run's figures to ``runs/signoff.csv``
 (setup +26.5 ps, hold +5.0 ps, wire length 701,331 um).
+
+Run clean_20 made the same ECO from one clean checkout of commit
+``dc4d8e1`` (the same 15 spares, the same marker after the first route,
+none after the second) and signed it off with every own check and the
+release bar, with the figures that this run recorded
+(``runs/clean_20.rst``). The row ``make_signoff`` then left
+``signoff/pending``.

@@ -633,6 +633,18 @@ cells. The runs are listed below.
      - 0 router markers; deck, LVS and routing check passed
      - 5,931
      - 2026-12-25, 71c5673
+   * - clean_20
+     - ``make signoff`` on a clean clone beside the work tree: every step
+       passed, SIGNOFF PASS and every own check for all five
+       configurations, figures equal to ``runs/signoff.csv``; release
+       bars of the base and the ECO PASS (``clean_20.rst``)
+     - +26.5 (base and ECO)
+     - 0
+     - +5.0 (ECO, FF)
+     - 0
+     - 0 router markers; deck, LVS and routing check passed
+     - 5,931 (base and ECO)
+     - 2026-12-25, dc4d8e1
 
 2. Records
 ==========
@@ -761,3 +773,8 @@ Each run that decided something has a record of its own, listed below.
      - Releases 1.0 to 1.2.1 and the spare-cell base signed off from one
        clean checkout with every own check, their figures and the base's
        database as recorded; the launch wait ECO not made
+   * - ``clean_20.rst``
+     - Releases 1.3 and 1.3.1: one ``make signoff`` from a clean checkout
+       passes at every level with the launch wait ECO made, and both
+       release bars pass; releases 1.0 to 1.2.1 and the base's clock
+       table as recorded

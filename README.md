@@ -27,8 +27,8 @@ built and judged it. The releases are listed below.
 | 1.1 | `5917fc6` | 1.0 with the command error flag (bit 18 of the status word), an ECO on 1.0's routed database | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_14` |
 | 1.2, grade `speed_950` | `4de76e7` | 1.1's, on 1.1's outline, pins, pin order and LEF abstract | 950.6 MHz (1.052 ns) | SIGNOFF OPEN (bench, coverage, mutants, gate simulation), not signed off | `clean_16` |
 | 1.2.1, grade `speed_950` | `f0b119d` | 1.2's; the testbench's ring probe is decidable at any `clk` period | 950.6 MHz (1.052 ns) | SIGNOFF PASS for all three configurations, release bars PASS | `clean_17` |
-| 1.3 candidate, base `spare` | this head | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS and every own check met, from one clean checkout of `3d186ee` (run `clean_19`), whose `make signoff` failed only in the ECO's steps (Status); not released | `clean_19`, `spare_4` |
-| 1.3.1 candidate, ECO `launch_wait` | this head | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | SIGNOFF PASS and every own check met on the base of `spare_4` in a work folder (run `lw_16`, commit `71c5673`), not yet from one clean checkout (Status); not released | `lw_16` |
+| 1.3, base `spare` | `dc4d8e1` | 1.1's with ring writes held across a core reset, built anew with 17 clusters of spare cells, on 1.1's outline, pins, pin order and LEF abstract | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_20` |
+| 1.3.1, ECO `launch_wait` | `dc4d8e1` | 1.3's with the launch wait flag (bit 19 of the status word), from spare cells on metal alone | 850 MHz | SIGNOFF PASS, release bar PASS | `clean_20` |
 
 The grade is a new implementation of release 1.1's RTL from synthesis on
 its floorplan: netlist, placement, scan chains, clock tree and timing
@@ -53,12 +53,19 @@ is refused, or written once after the reset (KMC Interface, sections 7.4
 and 9), by the ring write patch of the base's copy
 (`spare/ring_write.patch`). Release 1.3.1 proves the spare plan by a
 change of metal alone on the base's routed database (KMC Launch Wait
-ECO), and carries the same ring node. Neither is released. The base's figures
-come from run `spare_4`, built in a work folder; run `clean_19`, one
-`make signoff` from a clean clone of commit `3d186ee`, built the same
-final database byte for byte and signed it off with every own check
-(`runs/clean_19.rst`). No script or patch of an earlier ECO was made unnecessary by the new
-layout.
+ECO), and carries the same ring node. Release 1.3 is the first
+signed-off release that carries the mended ring node. Run `clean_20`, one
+`make signoff` from a clean clone of commit `dc4d8e1`, built and signed
+off both with every step passing, and both release bars passed on the
+same clone (`runs/clean_20.rst`). No script or patch of an earlier ECO
+was made unnecessary by the new layout.
+
+![Routed layout of the launch wait ECO](runs/launch_wait.png)
+
+The routed layout of release 1.3.1 (run `clean_20`, signal layers M2 to
+M7 of its final GDS) is shown above: the 17 spare clusters in cyan, the 15
+spares that the ECO used in red, and the boxes of the nets it touched in
+white.
 
 ## Targets
 
@@ -66,9 +73,9 @@ The targets of the requirements are listed below for release 1.1, the
 grade, the spare-cell base and its ECO. Release 1.1's figures are from run
 `command_error_3`, which `clean_14` repeated, the grade's from run
 `clean_16`, which `clean_17` repeated to the recorded digits, the base's
-from run `spare_4` and the ECO's from run `lw_16`, made on that base in
-the work folder with the scripts of commit `71c5673`. Run `clean_19` built and judged the base from one clean
-checkout with the same figures.
+from run `spare_4` and the ECO's from run `lw_16`, both of which run
+`clean_20` (commit `dc4d8e1`) repeated to the recorded digits, with the
+same clock tables.
 
 | Target | Limit | Release 1.1 | Grade `speed_950` | Base `spare` (1.3) | ECO `launch_wait` (1.3.1) |
 |---|---|---|---|---|---|
@@ -79,7 +86,7 @@ checkout with the same figures.
 | Hold, all modes and corners | slack >= 0 | +10.8 ps SS, +8.7 TT, +5.0 FF | +12.6 ps SS, +10.7 TT, +5.2 FF | +13.4 ps SS, +9.2 TT, +5.1 FF | +13.7 ps SS, +9.2 TT, +5.0 FF |
 | Slew, capacitance, clock pins, port registers | Liberty, SDC and sign-off limits | pass | pass | pass | pass |
 | DRC, LVS, routing | clean | deck clean; LVS (metal traced to pins) and routing clean | the same | the same | the same |
-| Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | pass (sign-off `ir`; figure not read for `lw_16`) |
+| Static IR drop | at most 3% per rail | 1.56% | 1.56% | 1.56% | 1.56% (run `clean_20`) |
 | Power, workload | figure only | 61.08 mW at 850 MHz (estimate) | 62.31 mW at 950.6 MHz (estimate) | 61.00 mW at 850 MHz (estimate) | 61.00 mW at 850 MHz (estimate) |
 | Outline, pins, pin order | equal to release 1.1's | frozen table | equal (pin-check, frozen check against 1.1's database) | equal (pin-check, frozen check against 1.1's database) | equal to the base's (frozen check) |
 | Placed standard cells | about 47,000 (+/- 10%) | 46,640 | 46,470 | 46,161, spares included | 46,161, equal to the base's |
@@ -103,69 +110,58 @@ Figures on a path through an SRAM rest on its typical-only view, so
 timing and power there are estimates. The clock figures are from the
 clock report on each sign-off run's own extraction
 (`scripts/clock_report.sh`); `runs/clean_16_clock_groups.csv` is the
-grade's table by sink group. `runs/signoff.csv` holds the recorded figures
-of the three configurations.
+grade's table by sink group and `runs/spare_4_clock_groups.csv` the
+base's. `runs/signoff.csv` holds the recorded figures of the five
+configurations.
 
 ## Status
 
 The figures in this file come from the runs named with them. Releases
-1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`; run
-`clean_19` built them again at commit `3d186ee` with every recorded
-figure equal and release 1.0's final database byte for byte. The
-spare-cell base comes from run `spare_4`, whose final database run
-`clean_19` built again byte for byte from a clean clone of commit
-`3d186ee`. The launch wait ECO's figures are from run `lw_16`, on the
-base of run `spare_4`, made and judged in the work folder with the
-scripts of commit `71c5673`.
+1.0 to 1.2.1 are as run `clean_17` built them at commit `f0b119d`; runs
+`clean_19` and `clean_20` built them again with every recorded figure
+equal and release 1.0's final database byte for byte. Releases 1.3 and
+1.3.1 are as run `clean_20` built them at commit `dc4d8e1`: one `make
+signoff` from a clean clone beside the work tree in which every step
+passed, with the lock check in every configuration, and both release bars
+passed on the same clone (`runs/clean_20.rst`). Their figures equal those
+recorded from runs `spare_4` and `lw_16`, and `signoff/pending` is empty.
 
-Closed for the spare-cell base (release 1.3 candidate): its own copy with
-release 1.1's patch and the ring write patch, which refuses a ring write
-while the core is in reset and writes a taken one once after it; the
-resets run's 21 writes around 400-edge resets, which fail on release
-1.1's node (fault `ring_write_old_node`, 10 errors) and pass with the
-patch at 1.000, 1.176 and 1.300 ns; the spare stage and its checks (17
-clusters, 446 cells, 0.95% of cell area, every register in reach, every
-spare unchanged at every saved stage, six fault cases failing as they
-must); SIGNOFF PASS of `kmc_spare` (30 groups in run `spare_4`; 29 in
-run `clean_19`, from one clean checkout, where the lock check was not
-applicable because the clone stood outside the work tree, and passed in
-the work tree); every own check, 20 of 20 targets among them, with the SRAM lead at 21.3, 11.8 and 6.9 ps at SS,
-TT and FF (KMC Specification, section 10: each bank balanced against one
-goal at the tree, and each bank's clock buffers sized on sign-off's
+Closed for the spare-cell base (release 1.3): its own copy with release
+1.1's patch and the ring write patch, which refuses a ring write while
+the core is in reset and writes a taken one once after it; the resets
+run's 21 writes around 400-edge resets, which fail on release 1.1's node
+(fault `ring_write_old_node`, 10 errors) and pass with the patch at
+1.000, 1.176 and 1.300 ns; the spare stage and its checks (17 clusters,
+446 cells, 0.95% of cell area, every register in reach, every spare
+unchanged at every saved stage, six fault cases failing as they must);
+SIGNOFF PASS of `kmc_spare` and its release bar; every own check, 20 of
+20 targets among them, with the SRAM lead at 21.3, 11.8 and 6.9 ps at
+SS, TT and FF (KMC Specification, section 10: each bank balanced against
+one goal at the tree, and each bank's clock buffers sized on sign-off's
 extraction in the repair round) and both clocks' flops' means within 2.5
 ps of release 1.1's.
 
-Closed for the launch wait ECO (release 1.3.1 candidate) on the base of
-run `spare_4`: the RTL, model and bench patch on the base's copy (bench,
-coverage 100%, mutants 28 of 30 and 20 of 20, the fault without bit 19
-caught); the change made from 14 gates and one flop on M2 to M5 (run
-`lw_16`), with one detailed route in the ECO's session and the next in a
-session of its own (`eco/launch_wait/launch_wait_route.tcl`), since the
-router's later calls in one session do not follow the database (runs
-`lw_9` to `lw_14`, `runs/launch_wait.rst`, sections 5 and 6); SIGNOFF
-PASS of `kmc_launch_wait` (30 groups), the frozen check among them;
-every own check, 20 of 20 targets among them, with the base's SRAM lead
-of 21.3, 11.8 and 6.9 ps. The own checks ran one by one with the ECO's
-files, since `make launch_wait-checks` would have laid the base out again
-(its order-only base layout counts the sources' copy by date).
+Closed for the launch wait ECO (release 1.3.1) on the base: the RTL,
+model and bench patch on the base's copy (bench, coverage 100%, mutants
+28 of 30 and 20 of 20, the fault without bit 19 caught); the change made
+from 14 gates and one flop on M2 to M5, with one detailed route in the
+ECO's session and the next in a session of its own
+(`eco/launch_wait/launch_wait_route.tcl`, KMC Launch Wait ECO, section
+4); SIGNOFF PASS of `kmc_launch_wait`, the frozen check among them, and
+its release bar; every own check, 20 of 20 targets among them, with the
+base's SRAM lead of 21.3, 11.8 and 6.9 ps.
 
 Open:
 
-- Neither candidate is signed off by one `make signoff` that passes at
-  every level. Run `clean_19` (commit `3d186ee`) passed every step but
-  the launch wait ECO's three, which were stopped by hand since that
-  commit's ECO script could not make the change; the ECO of commit
-  `71c5673` was made and signed off in the work folder only. The miss
-  stands in `signoff/pending`. No release bar was run on the candidates.
 - The `make` rules redo a configuration's source copy by date, and the
-  copy then counts as newer than layouts built from it, so a target that
-  names a layout as an order-only prerequisite can start that chain
-  again.
+  copy then counts as newer than layouts built from it, so in a work
+  folder whose sources were edited after a layout, a target that names
+  that layout as an order-only prerequisite can start its chain again.
+  A clean checkout is not affected.
 
-The `.ci/run` passed on a clean clone of commit `4a62238` with an empty
-HOME in 1,226 s, with the launch wait ECO's runs beside it; the commits
-after it change the ECO's scripts, records and documents, which CI does
-not run.
+The `.ci/run` passed with an empty HOME on a clean clone of commit
+`dc4d8e1`, the commit of releases 1.3 and 1.3.1; the commits after it
+change only records and documents.
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
