@@ -160,8 +160,7 @@ Open:
   A clean checkout is not affected.
 
 The `.ci/run` passed with an empty HOME on a clean clone of commit
-`dc4d8e1`, the commit of releases 1.3 and 1.3.1; the commits after it
-change only records and documents.
+`61598cd` in 848 s; the commits after it change only the README.
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
