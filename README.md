@@ -160,15 +160,16 @@ Open:
   A clean checkout is not affected.
 
 The `.ci/run` passed with an empty HOME on a clean clone of commit
-`61598cd` in 848 s; the commits after it change only the README.
+`62f5454` in 1,055 s; the commits after it change only the README.
 
 Open from earlier releases: the grade's latency window at SS has 5.5 ps
 left of 10, its SRAM lead stands at 30.0 of 35 ps and its late flop spread
 at 27.1 of 30 ps. Hold at FF is +5.2 ps inside the grade and was not timed
 flat at a top level (KMC Integration Notes, section 3). Release 1.0's
-database rebuilds in content but not always in bytes from global route on
-(its rebuild in this session differed in bytes from the reference and was
-not compared in content). Release 1.1 is an ECO on all layers with no
+database rebuilds in content but not always in bytes from global route
+on: run `clean_14`'s rebuild differed from the reference in bytes and
+equalled it in content (`make odb-compare`), and runs `clean_15`,
+`clean_19` and `clean_20` rebuilt it byte for byte. Release 1.1 is an ECO on all layers with no
 spare cells, so it needs a full mask set. The findings 31 and 32 of
 release 1.1 (two LAUNCHes within one refresh bound) stand as the change
 defines them.
